@@ -1,0 +1,25 @@
+// Behavioural model of fakeram_32x46
+
+// Written for this project: the kit's model ORs each write into the old
+// word. A read returns the word as it was before a write in the same cycle,
+// and the output holds while ce_in is low.
+module fakeram_32x46 (
+  input  wire             clk,
+  input  wire             ce_in,
+  input  wire             we_in,
+  input  wire [4:0]  addr_in,
+  input  wire [45:0] wd_in,
+  output reg  [45:0] rd_out
+);
+
+  reg [45:0] mem [0:31];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
