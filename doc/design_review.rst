@@ -1,0 +1,165 @@
+=================
+Ordesa-LLC review
+=================
+
+The plan was reviewed against the requirements alone before design work
+began, in three parts: ordinary operation (OP), limits, errors and mode
+changes (LM), and budgets (BU). Every finding below was shown with a failing
+case and has been fixed in the plan and doc/interface.rst, or is kept with
+its reason. Testbench runs are named by their plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - OP-1
+     - high
+     - Requesters 1 and 2 write words 0 and 5 of one line in adjacent slots.
+       Each pending-write entry held its own merged check row, so the one
+       written back last restored the other's old check byte (a false double
+       error) or, on the same data row, its old bytes.
+     - A write updates every pending-write entry of its line, and lookups
+       read through them, so the entries of one line agree in any
+       write-back order.
+     - ``+test=collisions``: two requesters write different words, then the
+       same word, of one line in adjacent slots, then read all eight words.
+       Murphi pipeline model.
+   * - OP-2
+     - high
+     - Ways 0 and 1 share a tag word and the macro has no write mask. Two
+       refills in one set each wrote the word from a copy read at their
+       lookup, so the second put back the first's old tag (a wrong hit).
+       Write hits likewise cleared each other's dirty bit.
+     - Valid and dirty bits are flops. Tag words are written only by
+       refills, and a waiting refill's copy of the other half is updated by
+       every tag write to the same word.
+     - ``+test=collisions``: two requesters with ways 0 and 1 miss in one
+       set before either refill returns, then both read back. Murphi
+       pipeline model.
+   * - OP-3
+     - high
+     - With FILL_LINES = 2 and two misses waiting, a third requester's miss
+       had no register to wait in and was dropped. A requester with one way
+       missed two lines of one set back to back, and the second refill
+       overwrote the first.
+     - One request register per requester in each bank, a fill entry taken
+       only at the scheduler's grant, at most one outstanding access per
+       requester per bank, and no victim with a pending fill or write.
+     - ``+test=miss_backpressure``: three requesters miss on one bank, and a
+       one-way requester misses twice in one set. Murphi message model.
+   * - OP-4
+     - high
+     - Each bank offered one candidate. Requester 0's spent budget held its
+       miss at bank 0's head, so requester 5's miss there waited for
+       requester 0's budget period.
+     - Banks offer a vector of waiting requesters and the scheduler grants
+       only requesters with budget. Writebacks are never held by a budget,
+       and each bank has its own round-robin pointer, so that the miss bound
+       holds.
+     - ``+test=miss_backpressure``: requester 0 spends its budget and misses
+       on a bank, requester 5 misses there and is served within its bound.
+   * - OP-5
+     - high
+     - A table rewrite left a requester with owed work on a bank where it no
+       longer had a slot, so its queue stalled.
+     - A table is refused (rsp_error, no change) unless every requester owns
+       a slot on every bank and each entry names a requester for one bank at
+       most. Shadow writes between a commit and its wrap are refused.
+     - ``+test=config_midtraffic``: a valid table rewrite with writes and
+       misses pending.
+   * - LM-1
+     - high
+     - core_rst_n alone during a writeback returned the core write pointer
+       to 0, so the memory side read stale flits as W beats and a new AW, and
+       late R beats filled a reused entry. A memory reset alone left fill
+       entries waiting forever.
+     - A reset of either domain clears both FIFO halves through a
+       synchronized request and acknowledge. On a core reset the memory side
+       first finishes started bursts (AW is offered only with its W flits)
+       and drops R and B. On a memory reset, outstanding misses answer
+       rsp_error.
+     - ``+test=core_reset`` and ``+test=mem_reset``: each reset alone in
+       mid-traffic with writebacks and misses in flight, then traffic again.
+   * - LM-2
+     - high
+     - req_ready stayed high for two synchronizer cycles, the AXI VALIDs were
+       undefined in reset, u_bank3 left reset after the ports, and the tags
+       came up as random valid lines.
+     - req_ready and the AXI VALIDs are forced low from the reset pins. Each
+       bank sweeps its tags after reset and raises bank_ready, and req_ready
+       waits for all four banks.
+     - ``+test=core_reset`` and ``+test=mem_reset``: an access in the first
+       cycle after each reset ends. Gate-level runs from the all-ones start.
+   * - LM-3
+     - high
+     - A table written through port 0 could remove port 0's own slots, so
+       it locked itself out of further configuration.
+     - The table rule of OP-5 keeps a slot for port 0 on every bank.
+     - ``+test=config_midtraffic``: invalid tables, one of them without
+       slots for port 0, are refused and change nothing.
+   * - LM-4
+     - high
+     - A budget of zero stopped its requester's misses for good, and with a
+       single candidate per bank it stopped the bank.
+     - A budget or budget period below 1 is refused.
+     - ``+test=config_midtraffic``: zero-budget and zero-period packets are
+       refused.
+   * - LM-5
+     - high
+     - A partial write into a word with a double error stored it as good
+       data under a fresh check byte. A refill with SLVERR was installed as
+       valid.
+     - Such a write is refused with rsp_error, and merges copy the check
+       bytes of the words they do not write. An errored refill is not
+       installed, and its miss answers rsp_error.
+     - ``+test=ecc_inject``: an injected double error, then a partial write
+       to that word. ``+test=miss_backpressure``: SLVERR on a refill.
+   * - BU-1
+     - high
+     - The 15 um strip under u_bank2 had about 550 nets (u_bank2's memory
+       side, AW, W and AR) for 546 tracks, and the box could not grow it
+       cheaply.
+     - The strip is 25 um. W moves to the notch's west edge with R and B,
+       bank memory pins go on the west half of the south edge, and the
+       band's and strips' heights are settled at the first global route.
+     - The first top-level global route, with the congestion of the band
+       and the strips recorded.
+   * - BU-2
+     - high
+     - The owed-slot report took 5 slots to reach the queue, so up to five
+       writes per requester could be in flight, needing 2,920 flops outside
+       the estimate and a five-way forward.
+     - No owed-slot bus. A requester has one outstanding access per bank,
+       known to its queue control, and the bank does the extra work in that
+       requester's own later slots. Buffer flops are counted in the bank
+       estimate.
+     - ``+test=workload`` (accesses per 1,000 cycles with the default
+       table) and ``+test=random`` (a requester writing in every slot it
+       owns).
+   * - BU-3
+     - medium
+     - The locked limits hold only the 870 MHz revision.
+     - Not changed. The ECO's own sign-off configuration carries 1.111 ns,
+       its uncertainty and the 4% cap in its [frozen] table. SLVT has no
+       sign-off figure and is held by the project's own script.
+     - The 900 MHz ECO sign-off at every level.
+   * - BU-4
+     - medium
+     - FILL_LINES set to reach a cell count looked like logic sized to a
+       number.
+     - Not changed. The requirements name FILL_LINES (1 to 4) as the
+       parameter set from trial synthesis, and doc/interface.rst derives the
+       miss bound from the value chosen.
+     - The first synthesis, with the cell counts recorded.
+
+The budget part also checked and found sound the SRAM areas and bank
+utilization, the requester and AXI pin counts against the edges, the M7
+capacity over u_bank0 and u_bank3, the band's crossing nets (50 to 67% of M4
+and M6), the three single-cycle loops at the slow corner at 900 MHz (the tag
+compare at about 845 ps of 1,078), the bank boundary paths, the IR split and
+the chain count.

@@ -1,0 +1,213 @@
+=============================
+Ordesa-LLC integration notes
+=============================
+
+Ordesa-LLC is delivered as one hardened block, ordesa_llc, an L-shaped
+macro of 365 x 520 um whose southeast quarter is left free for the DRAM
+controller. It contains four hardened llc_bank partitions and 48 SRAMs, and
+is routed on M1 to M7. These notes give what you need to place it in the
+chip. The port behaviour is specified in doc/interface.rst, and the
+floorplan and budgets in doc/plan.rst.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Pin
+     - Frequency
+     - Notes
+   * - core_clk
+     - 870 MHz (first revision), 900 MHz (ECO revision), 100 MHz in shift
+     - drives the requester ports, so the core cluster's port registers
+       must be on the same clock, timed against its mean arrival at the
+       block's port registers
+   * - mem_clk
+     - 800 MHz, 100 MHz in shift
+     - asynchronous to core_clk, must be the clock of the DRAM controller's
+       AXI subordinate port
+
+The two clocks may start in any order and need no phase relation. Both pins
+are on the west edge, core_clk within the height of the north band (y 460
+to 520 um) and mem_clk within the south strip (y 0 to 100 um). Neither clock
+may stop while its domain is out of reset and traffic is in flight, because
+the FIFO handshakes count on both clocks running.
+
+Resets and their sequence
+=========================
+
+core_rst_n and mem_rst_n are active low and asynchronous at the pins. Each
+is synchronized inside by two flops of its own clock, so hold each low for at
+least 4 cycles of its own clock while that clock runs.
+
+At power-up, hold both resets low until both clocks are stable, then release
+them in either order. After core_rst_n rises, the banks sweep their tags (32
+cycles plus the synchronizer and reset tree), and req_ready rises when all
+four are ready. Requesters must wait for req_ready and must not assume a
+fixed number of cycles.
+
+Each domain may be reset alone at any time, in mid-traffic.
+
+* A core reset alone drops all cached data, including dirty lines, and
+  returns the configuration to its reset values. The block finishes the AXI
+  bursts it has started and waits for the responses of every outstanding
+  transaction before req_ready can rise again, so a core reset can last up
+  to the DRAM controller's longest response time after core_rst_n rises.
+* A memory reset alone answers every miss already sent to the DRAM
+  controller with rsp_error and loses the dirty lines that were being
+  written back. Hits go on.
+
+The DRAM controller shares mem_rst_n with the block. A memory reset
+therefore resets both ends of the AXI link together, and abandoning the
+transactions in flight is legal. If your chip gives the DRAM controller a
+reset of its own, it must never be asserted without mem_rst_n, because the
+block does not reissue an abandoned transaction.
+
+Pins and edges
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 24 36
+
+   * - Group
+     - Pins
+     - Edge
+     - Budget in func
+   * - requester ports 0 to 7
+     - 1,448
+     - north, in port order
+     - 500 ps input and output delay on core_clk, 5 fF load
+   * - AXI AW and AR
+     - 102
+     - north edge of the notch
+     - 450 ps input and output delay on mem_clk, 5 fF load
+   * - AXI W, R and B
+     - 292
+     - west edge of the notch
+     - 450 ps on mem_clk
+   * - clocks, resets, scan
+     - 47
+     - west
+     - scan ports 20% of the 10 ns shift period
+
+Every budget is against the mean clock arrival at the block's port
+registers, with a minimum delay of 0. A response has no ready, so the
+requester must capture rsp_valid and its data in the cycle they are shown.
+
+Scan
+====
+
+The block has full scan with 21 chains and one scan_en. No chain crosses a
+clock domain, so there are no lockup latches, and both clocks run at 100 MHz
+in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - scan_in and scan_out bits
+     - Chains
+     - Clock
+   * - [3:0]
+     - top
+     - core_clk
+   * - [4]
+     - top
+     - mem_clk
+   * - [8:5], [12:9], [16:13], [20:17]
+     - u_bank0 to u_bank3, four each
+     - core_clk
+
+The chain lengths are set by the layout and are listed with the delivered
+views. Clock gates are opened by scan_en.
+
+Power
+=====
+
+The block has one supply and one ground, brought in on M7 straps. Its static
+IR drop is held within 3% per rail, of which 1% is inside the banks and 2% at
+the top, so the chip grid must reach the block's M7 straps without adding
+to that. The macro powers used for the analysis are those of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - mW each
+     - Count
+     - mW in all
+   * - fakeram_256x128
+     - 4.0
+     - 16
+     - 64.0
+   * - fakeram_256x64
+     - 2.5
+     - 4
+     - 10.0
+   * - fakeram_32x46
+     - 0.8
+     - 16
+     - 12.8
+   * - fakeregfile_64x64
+     - 1.2
+     - 8
+     - 9.6
+   * - fakeregfile_128x64
+     - 1.6
+     - 4
+     - 6.4
+
+Cell power is taken from the testbench's workload run. The SRAM views are
+typical only, so every power, IR and SRAM-dependent timing figure is an
+estimate.
+
+Delivered views
+===============
+
+Both revisions are delivered: the signed-off 870 MHz database and the
+900 MHz ECO database, each at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - the block's layout, with the banks and SRAMs merged in
+   * - LEF
+     - abstract with the L outline, pins and M7 supply straps
+   * - Liberty
+     - timing model at the slow and fast corners, in func mode
+   * - netlist
+     - the final Verilog netlist of each level
+   * - SPEF
+     - parasitics of each level at each corner
+   * - SDC
+     - the constraints by mode (func and shift)
+
+Building
+========
+
+Every view is rebuilt from a clean checkout with the installed tools, and
+build products go under build/. The bank is built first, because the top
+reads its LEF, Liberty and GDS. Stage targets exist for each level (for
+example ``make synth-llc_bank``, ``make place-llc_bank`` and
+``make groute-ordesa_llc``). ``make signoff`` rebuilds both levels and both
+revisions to GDS, and runs sign-off and the project's own checks. The tools
+that run each step are listed in tools/README.rst.
+
+.. FILL: give the make targets for the hand-off views and for the ECO revision once the top-level Makefile is in.
+
+What is an estimate
+===================
+
+The SRAMs in this kit have abstract views with typical timing and power
+only. Every figure that rests on them (SRAM paths, power, IR drop) is an
+estimate, and sign-off carries a 10% derate on the SRAMs for timing. The
+cell counts in doc/plan.rst are estimates until the first synthesis.

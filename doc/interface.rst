@@ -1,0 +1,759 @@
+==================================
+Ordesa-LLC interface specification
+==================================
+
+Ordesa-LLC is a 64 KB shared last-level cache in four banks, with a TDMA
+interconnect in front of it and a 128-bit AXI4 manager port behind it. Eight
+requesters (six lockstep core pairs and two DMA masters) reach it through
+valid/ready ports. A static table of 16 slots decides which requester may use
+each bank in each cycle, so the latency of an access depends only on the table
+and on the requester's own traffic. Misses and writebacks leave through a
+memory request scheduler that holds each requester to a budget of grants per
+period, and cross to the memory clock through two-clock FIFOs.
+
+This document gives what you can see at the ports and in the configuration
+registers. The floorplan, clocking and budgets are in the plan (doc/plan.rst),
+and the reference model (model/ordesa_llc.py) follows this document.
+
+In this document, cycle *n* is the core_clk period that starts at rising
+edge *n*. A register loaded at edge *n* is valid during cycle *n*. A signal is
+sampled at the edge that ends the cycle in which it is shown.
+
+Clocks and resets
+=================
+
+core_clk runs the requester ports, the banks, the scheduler and the core half
+of the FIFOs. mem_clk runs the AXI manager and is asynchronous to core_clk.
+core_rst_n and mem_rst_n are active low and asynchronous at the pins, and
+each is synchronized inside by its own clock. Every flop resets
+synchronously. What a reset of one domain alone does is given under
+`Reset of one domain`_.
+
+Top ports
+=========
+
+Requester *i* (0 to 7) uses bit *i* of the one-bit vectors and the slice
+given in the last column of the wide ones. Every ``req_`` and ``rsp_`` port is
+timed on core_clk, and every ``axi_`` port on mem_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 69
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - core_clk
+     - in
+     - 1
+     - core clock, 870 MHz at netlist freeze and 900 MHz after the ECO
+   * - mem_clk
+     - in
+     - 1
+     - memory clock, 800 MHz, asynchronous to core_clk
+   * - core_rst_n
+     - in
+     - 1
+     - core domain reset, active low
+   * - mem_rst_n
+     - in
+     - 1
+     - memory domain reset, active low, shared with the DRAM controller
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable (mode shift when 1)
+   * - scan_in, scan_out
+     - in, out
+     - 21
+     - chains: [3:0] top core_clk, [4] top mem_clk, [8:5] u_bank0,
+       [12:9] u_bank1, [16:13] u_bank2, [20:17] u_bank3
+   * - req_valid, req_ready
+     - in, out
+     - 8
+     - request handshake
+   * - req_write
+     - in
+     - 8
+     - 1 for a write
+   * - req_addr
+     - in
+     - 256
+     - byte address, [32i+31:32i], bits [2:0] ignored
+   * - req_wdata
+     - in
+     - 512
+     - write data, [64i+63:64i]
+   * - req_wstrb
+     - in
+     - 64
+     - byte strobes, [8i+7:8i], bit *k* enables byte *k* of the word
+   * - req_tag
+     - in
+     - 32
+     - request tag, [4i+3:4i], echoed in the response
+   * - rsp_valid
+     - out
+     - 8
+     - response shown for exactly one cycle, with no ready
+   * - rsp_error
+     - out
+     - 8
+     - the access failed or was refused
+   * - rsp_data
+     - out
+     - 512
+     - read data, [64i+63:64i], 0 for writes, packets and errors
+   * - rsp_tag
+     - out
+     - 32
+     - the request's tag, [4i+3:4i]
+   * - axi_awvalid, axi_awready
+     - out, in
+     - 1
+     - write address handshake
+   * - axi_awid
+     - out
+     - 4
+     - {bank[1:0], victim entry[1:0]}
+   * - axi_awaddr
+     - out
+     - 32
+     - line address, [5:0] = 0
+   * - axi_awlen, axi_awsize, axi_awburst
+     - out
+     - 8, 3, 2
+     - always 3 (4 beats), 3'b100 (16 bytes) and 2'b01 (INCR)
+   * - axi_wvalid, axi_wready
+     - out, in
+     - 1
+     - write data handshake
+   * - axi_wdata
+     - out
+     - 128
+     - beat *k* carries bytes [16k+15:16k] of the line
+   * - axi_wstrb
+     - out
+     - 16
+     - all ones
+   * - axi_wlast
+     - out
+     - 1
+     - high on beat 3
+   * - axi_bvalid, axi_bready
+     - in, out
+     - 1
+     - write response handshake
+   * - axi_bid, axi_bresp
+     - in
+     - 4, 2
+     - write response ID and status
+   * - axi_arvalid, axi_arready
+     - out, in
+     - 1
+     - read address handshake
+   * - axi_arid
+     - out
+     - 4
+     - {bank[1:0], fill entry[1:0]}
+   * - axi_araddr
+     - out
+     - 32
+     - line address, [5:0] = 0
+   * - axi_arlen, axi_arsize, axi_arburst
+     - out
+     - 8, 3, 2
+     - always 3, 3'b100 and 2'b01
+   * - axi_rvalid, axi_rready
+     - in, out
+     - 1
+     - read data handshake
+   * - axi_rid, axi_rresp, axi_rlast
+     - in
+     - 4, 2, 1
+     - read beat ID, status (nonzero is an error) and last flag
+   * - axi_rdata
+     - in
+     - 128
+     - beat *k* carries bytes [16k+15:16k] of the line
+
+Requests and responses
+======================
+
+A request is transferred in a cycle in which req_valid[i] and req_ready[i]
+are both high. It carries req_write, req_addr, req_tag, and for a write
+req_wdata and req_wstrb. Every access is one 64-bit word at an 8-byte aligned
+address. A write with byte strobes writes only the enabled bytes.
+
+req_ready[i] is low in these cases:
+
+* while core_rst_n is low (straight from the pin, in the same cycle),
+* after a core reset until all four banks have initialized their tags,
+* while the requester's queue has no room (64 entries, a read takes one and a
+  write two),
+* in the cycle after a write is accepted, when its data beat is written into
+  the queue.
+
+Every request gets exactly one response. A response is rsp_valid[i] high for
+exactly one cycle, with rsp_error[i], rsp_data and rsp_tag. There is no
+rsp_ready, so the requester must take the response in the cycle it is shown.
+At most one response per requester is shown in any cycle.
+
+Responses of one requester to one bank come in request order. Responses of
+one requester to different banks can come in any order, and the tag tells
+them apart. The queue is in order: a request waits until the request ahead of
+it has been popped.
+
+Address map
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - [2:0]
+     - byte
+     - ignored, accesses are whole words with strobes
+   * - [5:3]
+     - word
+     - word in the 64-byte line
+   * - [7:6]
+     - bank
+     - bank 0 to 3 (u_bank0 to u_bank3)
+   * - [12:8]
+     - set
+     - 32 sets per bank
+   * - [31:13]
+     - tag
+     - 19-bit tag
+
+A write on port 0 with req_addr[31:16] = 16'hFFFF is a configuration packet
+(see `Configuration registers`_). A read at these addresses, or a write at
+them from another port, is an ordinary memory access.
+
+Slot table and slot timing
+==========================
+
+The slot counter is 4 bits wide. It starts at 0 in the first cycle after the
+core reset is released, counts up every cycle and wraps from 15 to 0. Entry
+*e* of the active table is in force in the cycles in which the counter is
+*e*. An entry names, for each bank, either no requester or one requester, and
+names a requester for one bank at most. The cycle in which an entry gives
+requester *r* bank *b* is cycle 0 of a slot of *r* on *b*.
+
+After reset, entry *e* gives bank *b* the requester (e + 2b) mod 8. Every
+requester then has two slots on every bank, 8 cycles apart, and every bank
+is granted in every cycle.
+
+In cycle 0 of a slot of *r* on *b*, the queue of *r* pops its head request
+if the head is valid, the head's bank (req_addr[7:6]) is *b*, and *r* has no
+outstanding access on *b*. A configuration packet at the head pops in the
+same way, on the bank that its address names.
+
+Read hit timing
+---------------
+
+A read hit is shown on rsp_valid in cycle 8 of its slot, on every bank. The
+bound is 10 cycles. The bank reports the read hit to the queue control in
+cycle 4, and the pipeline is given in the plan.
+
+Queue latency
+-------------
+
+A read accepted in cycle *a* can be popped in a slot that starts in cycle
+a+3 or later. A write accepted in cycle *a*, whose data beat enters the queue
+in cycle a+1, can be popped in a slot that starts in cycle a+4 or later.
+These are exact when the queue was empty. After a pop in cycle *s*, the next
+request in the queue can be popped in a slot that starts in cycle s+2 (read)
+or s+3 (write) or later.
+
+Outstanding accesses
+--------------------
+
+Each requester has at most one outstanding access on each bank. An access
+popped in cycle *s* is outstanding on its bank until either of these:
+
+* the bank reports it as a read hit (in cycle s+4), after which *r* can pop
+  another access to that bank in a slot that starts in cycle s+5 or later,
+* its response is shown in cycle *c*, after which *r* can pop another access
+  to that bank in a slot that starts in cycle *c* or later.
+
+A configuration packet is never outstanding. The top answers it in cycle s+8.
+
+Work in a requester's slots
+---------------------------
+
+The array takes one access per cycle, and no macro has a write mask. While
+an access of *r* is outstanding on *b*, the later slots of *r* on *b* carry no
+new request, and the bank spends them on the extra work of that access. Call
+the popping slot *s1* and the next slot of *r* on *b* *s2*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Access
+     - Popping slot
+     - Later slots of r on b
+     - Response
+   * - read hit
+     - lookup and word read
+     - free for a new access
+     - cycle 8 of s1
+   * - write hit
+     - lookup, line read, merge into r's pending-write entry
+     - s2 writes the merged data row and check row back
+     - cycle 8 of s2
+   * - read or write miss
+     - lookup and victim choice, then the miss waits for its grant
+     - idle until the last R beat, then a victim read in the first slot
+       that starts after it and the refill write (tag, four data rows and
+       check row, write data merged) in the next
+     - cycle 8 of the refill slot
+   * - tag parity error
+     - lookup
+     - free for a new access
+     - cycle 8 of s1, rsp_error
+   * - read of a word with a double error
+     - lookup and word read
+     - free for a new access
+     - cycle 8 of s1, rsp_error
+   * - write into a word with a double error
+     - lookup and line read
+     - s2 writes nothing
+     - cycle 8 of s2, rsp_error
+   * - miss whose refill has an error beat
+     - as a miss
+     - the first slot that starts after the last beat
+     - cycle 8 of that slot, rsp_error
+   * - configuration packet
+     - none in the bank
+     - none
+     - cycle 8 of s1
+
+.. FILL: confirm with the bank RTL that a write refused for a double error answers in s2 and that a clean victim still uses the victim-read slot.
+
+So a write costs a requester two of its slots on the bank, and every response
+of *r* is shown in cycle 8 of one of the slots of *r*.
+
+Throughput
+----------
+
+A requester can pop a read hit on one bank every 5 cycles at most. With the
+default table it has a slot on each bank every 8 cycles, so a stream of read
+hits that follows its slot order gives it 0.5 accesses per cycle and the four
+banks 4 accesses per cycle. The testbench goal is at least 3,900 bank
+accesses per 1,000 cycles with the default table and read hits only.
+
+Cache
+=====
+
+Each bank holds 16 KB in 32 sets of 8 ways of 64-byte lines. The cache is
+write-back and write-allocate. A lookup compares all eight ways, so an access
+hits a line in any way, whichever requester brought it in. A line is held at
+most once among a bank's ways, fill buffer and victim buffers.
+
+Way masks decide where a requester's misses allocate. The victim of a miss of
+*r* in set *s* is chosen by a round-robin pointer kept for each set and
+requester: starting at the pointer, the first way that is in WAY_MASK[r] and
+has no pending fill or pending write. The pointer then moves to the way after
+the victim. Pointers are 0 after reset, and an invalid way is not preferred.
+
+Each bank has FILL_LINES fill entries and FILL_LINES victim buffers
+(FILL_LINES is 2, within 1 to 4). A miss of *r* is offered to the scheduler
+while a fill entry and a victim buffer are both free, whatever the state of
+its victim. A granted miss holds its fill entry until its refill is written,
+and a victim buffer until its victim is found clean at the victim read or,
+when it is dirty, until the writeback's B response.
+
+Configuration registers
+=======================
+
+Configuration packets are writes on port 0 at address 16'hFFFF followed by
+the offset below. req_wdata holds the data and req_wstrb is ignored. A packet
+never reaches a bank, and is answered like a write, in cycle 8 of its slot,
+with rsp_error set when it is refused. A refused packet changes nothing. The
+registers can't be read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 16 24
+
+   * - Offset
+     - Register
+     - Fields
+     - Reset
+     - Refused when
+   * - 0x0000 + 8e (e 0 to 15)
+     - SLOT_SHADOW[e]
+     - for bank b: [4b+3] valid, [4b+2:4b] requester
+     - default table
+     - one requester is valid for two banks of the entry, or a commit is
+       pending
+   * - 0x0080
+     - SLOT_COMMIT
+     - none
+     - none
+     - the shadow table does not give every requester a valid slot on every
+       bank
+   * - 0x0100 + 8r (r 0 to 7)
+     - WAY_MASK[r]
+     - [7:0] ways that r allocates into
+     - 1 << r
+     - the mask is 0
+   * - 0x0200 + 8r
+     - BUDGET[r]
+     - [7:0] grants per period
+     - 8
+     - the value is 0
+   * - 0x0280
+     - BUDGET_PERIOD
+     - [15:0] cycles
+     - 256
+     - the value is 0
+   * - 0x0300
+     - ECC_INJECT
+     - [0] single data bit, [1] double data bit, [2] tag parity,
+       [7:4] bank mask
+     - 0
+     - never
+   * - any other
+     - none
+     - none
+     - none
+     - always
+
+A packet pops in a slot of requester 0 on the bank that its own address
+names (req_addr[7:6]), and waits like an access when requester 0 has an
+outstanding access on that bank. When each packet takes effect is given
+below. A packet answered in cycle *c* is in force for everything that starts
+after *c*, and for work between its slot and *c* the order is free.
+
+* SLOT_SHADOW changes only the shadow table.
+* An accepted SLOT_COMMIT makes the shadow the active table from the first
+  cycle with counter 0 after the commit's response. A shadow write between
+  the commit and that wrap is refused, so the checked table is the one
+  applied.
+* WAY_MASK applies to victims chosen by lookups in slots that start after the
+  response. Lines already held outside the new mask stay and still hit.
+* BUDGET[r] is loaded into the budget counter of *r* at the next reload.
+  BUDGET_PERIOD lets the running period end and sets the length of the
+  periods that follow.
+* ECC_INJECT applies to array writes in slots that start after the response.
+
+A table change moves owed work (write-backs, victim reads, refill writes) to
+the slots that the requester owns in the new table. Every valid table gives
+every requester a slot on every bank, so that work always finishes.
+
+Scheduler and budgets
+=====================
+
+Each bank offers the scheduler two 8-bit vectors: the requesters with a miss
+that may be granted (see `Cache`_) and the requesters with a dirty victim
+waiting for its writeback. A writeback belongs to the requester whose miss
+evicted the line.
+
+In each cycle the scheduler makes at most one grant:
+
+#. It makes none while mem_abort (the memory domain in reset) is high, while
+   the flits of a writeback grant are still being written, or while the
+   core-to-mem FIFO has fewer than 5 free entries. It makes none to a bank in
+   the two cycles after a grant to that bank, because the bank's offers are
+   registered and still show the entry just taken.
+#. A writeback offer is always eligible. A miss offer is eligible while its
+   requester has budget left.
+#. It takes the first bank with an eligible offer, starting at the bank after
+   the one granted last.
+#. In that bank it grants a writeback if one is eligible, else a miss. Each
+   bank has its own round-robin pointer for writebacks and one for misses,
+   and the grant goes to the first eligible requester at or after the
+   pointer, which then moves to the requester after it.
+#. The grant charges 1 to its requester. A writeback granted when its
+   requester's budget is 0 is not charged, and the counter stays at 0.
+
+A miss grant writes one flit (the AR command) into the core-to-mem FIFO, and
+a writeback grant five (the AW command and four W data beats) on consecutive
+cycles. The scheduler is busy for at most 1 cycle with a miss grant and 6
+cycles with a writeback grant.
+
+Every budget counter is loaded with BUDGET[r] at the same time, once every
+BUDGET_PERIOD cycles, counted from the release of the core reset. An exhausted
+budget holds back only its own requester's misses. A writeback is never held
+by a budget, because its victim buffer would otherwise block the misses of
+every requester in that bank.
+
+The per-bank pointers are needed for the bound below. A bank offers misses
+only while it has a free fill entry, so with one pointer shared by all banks
+the grants on other banks could move it past a waiting requester each time
+its bank is full, and that requester could wait without limit.
+
+AXI manager
+===========
+
+The manager issues 4-beat INCR bursts of 16-byte beats at line addresses,
+one AR for each granted miss and one AW with four W beats for each granted
+writeback, in grant order. ARID is {bank, fill entry} and AWID is {bank,
+victim entry}. No ID is reused before its last R beat or its B response, so
+at most 4 x FILL_LINES reads and 4 x FILL_LINES writes are outstanding.
+
+* AW is offered only once its four W flits are in the FIFO, and W beats are
+  offered without waiting for AWREADY, so a subordinate that waits for WVALID
+  before AWREADY does not stall.
+* The flits leave the FIFO in order, so a read granted after a writeback
+  leaves after that writeback's W beats.
+* axi_rready and axi_bready are high whenever mem_rst_n is high. The
+  mem-to-core FIFO can't fill, because at most 4 x FILL_LINES reads of four
+  beats are outstanding.
+* R beats of different IDs may interleave. Beats of one ID arrive in order.
+* An R beat with a nonzero axi_rresp marks the whole refill as failed. The
+  line is not installed and the miss is answered with rsp_error.
+* A B response with a nonzero axi_bresp frees the victim buffer like an OKAY
+  response. The line's data is lost and no response reports it.
+* All VALID outputs are low while mem_rst_n is low, straight from the pin.
+
+Every flit in the core-to-mem FIFO belongs to a miss that still holds a fill
+entry or a writeback that still holds a victim buffer. It therefore holds at
+most 4 x FILL_LINES x (1 + 5) = 24 x FILL_LINES flits (48 for FILL_LINES = 2),
+and the 128-entry FIFO never holds back a grant.
+
+Miss latency bound
+==================
+
+The miss bound of requester *r* on bank *b* is the longest time from cycle 0
+of the slot that pops the miss to its rsp_valid, with every other requester
+at its worst. It holds for any traffic of the others, and uses only the
+table, FILL_LINES, the budget settings of *r* and the worst-case figures of
+the DRAM controller.
+
+The derivation rests on three facts. First, a bank's miss offers rise and
+fall together for all requesters, because they depend only on the bank's
+free fill entries and victim buffers, so the per-bank miss pointer can't pass
+a waiting requester. Each other requester is therefore granted a miss on *b*
+at most once before *r*, and *r* is among the first 8 grants on *b*. Second,
+each grant takes a fill entry and a victim buffer, which FILL_LINES pairs
+serve, so *r* is granted within ceil(8 / FILL_LINES) rounds, each the longest
+time a pair is held plus the bank turns of its grants. Third, a bank with an
+eligible offer waits at most for the grant in progress and one grant of each
+other bank, 4 x 6 cycles.
+
+.. list-table:: Terms of the bound (core_clk cycles unless noted)
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Term
+     - Meaning
+     - Value
+   * - F
+     - FILL_LINES
+     - 2
+   * - S(r,b)
+     - longest distance between consecutive slots of *r* on *b*
+     - 8 (default table)
+   * - S
+     - largest S over all requesters and banks
+     - 8
+   * - a
+     - longest wait for READY on AR, AW or W, in mem_clk cycles
+     - 1 when always ready
+   * - d_R
+     - DRAM controller's time from AR to the last R beat, in mem_clk cycles
+     - its own figure
+   * - d_B
+     - DRAM controller's time from the last W beat to B, in mem_clk cycles
+     - its own figure
+   * - k
+     - core_clk cycles per mem_clk cycle
+     - 1.125 at 900 MHz
+   * - Q
+     - flits ahead of a grant's first flit in the FIFO, 24F - 1
+     - 47
+   * - V
+     - wait for a bank's turn at the scheduler, 4 x 6
+     - 24
+   * - T_R
+     - grant to the last R beat at the bank,
+       8 + ceil(k (4 + (Q + 1) a + d_R))
+     - 67 + 1.125 d_R
+   * - T_B
+     - writeback grant to the B response at the bank,
+       12 + ceil(k (4 + (Q + 5) a + d_B))
+     - 75 + 1.125 d_B
+   * - H_F
+     - fill entry held, T_R + 2S + 8
+     - 91 + 1.125 d_R
+   * - H_V
+     - victim buffer held, T_R + S + 8 + F V + T_B + 2
+     - 208 + 1.125 (d_R + d_B)
+   * - R
+     - one round, max(H_F, H_V) + 2 F V
+     - 304 + 1.125 (d_R + d_B)
+
+The bound is then
+
+   L(r,b) = 5 + ceil(8 / F) x R + T_R + 2 S(r,b) + 9
+
+where 5 cycles take the miss from its slot to the scheduler, T_R brings the
+line of *r*, and the victim read, refill write and response take the last
+2 S(r,b) + 9 cycles. For FILL_LINES = 2 and the default table at 900 MHz:
+
+   L = 678 + 5 T_R + 4 T_B = 1,313 + 5.625 d_R + 4.5 d_B core_clk cycles
+   (about 1.46 us plus the DRAM controller's own latency)
+
+with an AXI subordinate that is always ready (a = 1). Every requester has the
+same bound, because every requester has the same slots. Other values, for
+example FILL_LINES = 1 (1,494 + ...), an uneven table or a slower subordinate,
+come from ``miss_bound`` in the reference model. The bound does not fall
+steadily with FILL_LINES, because more fill entries also let more flits queue
+ahead in the FIFO.
+
+The bound holds while *r* has budget left. A miss that finds the budget of
+*r* spent waits for the next reload, at most BUDGET_PERIOD cycles (256 after
+reset) more. A miss that meets another requester's fill or writeback of the
+same line first waits for that work, as given under `Requests that meet`_.
+The bound at 870 MHz uses k = 1.0875 and is a little lower in cycles.
+
+ECC and errors
+==============
+
+Each 64-bit data word has eight check bits of a (72,64) SEC-DED code, held in
+the line's check row. Each tag has a parity bit. A single-bit error in a word
+is corrected on every read and the response is good. A double-bit error gives
+rsp_error with rsp_data 0. A write into a word with a double error is refused
+with rsp_error and leaves the word as it was, and a merge copies the check
+bytes of the words it does not write, so their state is kept.
+
+The code's check-bit equations, and their order in the check row, are these:
+
+.. FILL: give the SEC-DED code used by the bank (check-bit equations or H-matrix, and the bit order in the check row).
+
+The ECC_INJECT register lets a safety self-test plant errors in the banks
+named by its bank mask. While a data bit of the mode is set, every data word
+written into the array (the word of a write hit, and all eight words of a
+refill) is stored with bit 0 (single) or bits 0 and 1 (double) inverted,
+under the check byte of the true data. While the tag parity bit is set, every
+refilled tag is stored with its parity bit inverted. Software sets the mode,
+writes, and clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Outcome
+   * - read of a word with a single error
+     - corrected data, rsp_error 0
+   * - read of a word with a double error
+     - rsp_error 1, rsp_data 0, line kept
+   * - write into a word with a single error
+     - merged with the corrected word, stored without error
+   * - write into a word with a double error
+     - rsp_error 1, nothing written
+   * - lookup in a set that has a valid way with a tag parity error
+     - rsp_error 1, every such way is dropped (valid cleared, dirty data
+       lost), the access is not performed
+   * - refill with an error beat
+     - not installed, rsp_error 1
+   * - writeback with a B error
+     - line lost, no response reports it
+   * - memory domain reset with a miss outstanding
+     - rsp_error 1 (see `Reset of one domain`_)
+
+.. FILL: confirm how a victim word with a double error is written back (this document assumes the stored bits, unreported).
+
+Requests that meet
+==================
+
+Accesses to one bank take effect in the order of their slots. A write hit
+takes effect in its popping slot, when it is merged into the pending-write
+entries, and a miss in its refill slot. Lookups read through the
+pending-write entries, so write-back order never shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - two requesters read one line in one bank
+     - each is served in its own slot, in slot order
+   * - a write and a read of one word from two requesters
+     - a read in a slot after the write's effect returns the new data, a
+       read before it the old data
+   * - two writes to one line, different words
+     - both kept, in either write-back order
+   * - two writes to one word
+     - bytes merged, the later slot's bytes win where both write
+   * - a miss on a line that is being written back
+     - waits until the writeback's B response, then is offered as a miss,
+       and the refill reads the written data
+   * - an access to a line chosen as another miss's victim
+     - hits until that miss's victim read, and from then on is a miss that
+       waits for the line's writeback when the line was dirty
+   * - a miss on a line that is being filled for another requester
+     - waits until that refill is written, then is looked up again in its
+       next slot on the bank, where it hits
+   * - two misses in one set whose way masks overlap
+     - never take the same way, because a way with a pending fill is not a
+       victim
+   * - a configuration change in mid-traffic
+     - takes effect as given under `Configuration registers`_, and the order
+       against work between the packet's slot and its response is free
+   * - responses of one requester on different banks
+     - any order, told apart by the tag
+   * - accesses of one requester to one bank
+     - in request order
+
+.. FILL: confirm the bank's retry rule for a miss that waited for another requester's fill (looked up again in the next slot).
+
+Reset of one domain
+===================
+
+A reset of either domain alone clears both halves of both FIFOs, through a
+request and acknowledge synchronized each way.
+
+**Core reset alone.** req_ready falls in the cycle core_rst_n falls. The
+memory side finishes every AXI burst it has started (AW is offered only with
+its W flits in the FIFO, so their data is there), accepts and drops the R and
+B beats of every outstanding transaction, and then both sides clear their
+pointers. The core side stays in reset until that handshake ends. Each bank
+then writes all 32 tag words, clears its valid and dirty bits and raises
+bank_ready, and req_ready rises when all four banks are ready. All cached
+data, including dirty lines, is lost, and the configuration registers, slot
+counter and budgets return to their reset values. An access in the first
+cycle after req_ready rises is served normally (it misses).
+
+**Memory reset alone.** All AXI VALID outputs fall in the cycle mem_rst_n
+falls. Inside, while the memory domain is in reset, each bank answers every
+granted miss with rsp_error in its requester's next slot on that bank and
+frees its fill entry, frees every victim buffer waiting for a B response (its
+line is lost, and a later read returns what the memory holds), and the
+scheduler makes no grant. Misses not yet granted keep waiting, hits and
+write hits go on, and the ports keep accepting requests. The DRAM controller
+shares mem_rst_n, so transactions that are abandoned there are legal.
+
+Figures the testbench measures
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Measured by
+   * - read-hit latency from cycle 0 of the slot
+     - 8 cycles, bound 10
+     - every run, FIGURE hit_latency
+   * - bank accesses per 1,000 cycles, default table, read hits
+     - at least 3,900 (4,000 at most)
+     - workload run, FIGURE accesses_per_kcycle
+   * - write-hit response
+     - cycle 8 of the second slot (16 cycles with the default table)
+     - random and collisions runs
+   * - miss bound, FILL_LINES = 2, default table
+     - 1,313 + 5.625 d_R + 4.5 d_B cycles
+     - miss_backpressure run

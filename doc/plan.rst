@@ -1,0 +1,636 @@
+===============
+Ordesa-LLC plan
+===============
+
+Ordesa-LLC is the shared last-level cache and TDMA interconnect of a
+multicore safety controller, built in ASAP7. Six lockstep core pairs and two
+DMA masters reach the DRAM controller through it. A static slot table gives
+each requester its own cycles on each of four cache banks, way masks keep
+each requester's lines in its own ways, and a memory request scheduler holds
+each requester to a budget of DRAM grants. The latency of an access then
+depends only on the table and on the requester's own traffic.
+
+The TDMA schedule with unequal slots follows "Time-predictable
+Chip-Multiprocessor Design" (Schoeberl), section IV: a requester's share is
+the number of slots it owns. Way partitioning per requester and the bounded
+request scheduling follow "MERASA: Multicore Execution of Hard Real-Time
+Applications Supporting Analyzability", section "General MERASA multicore".
+
+This plan is the specification of the implementation: its levels, clocks,
+floorplan and budgets. What you see at the ports and registers, with every
+timing and ordering rule, is in doc/interface.rst. Sizes marked as estimates
+rest on cell counts before synthesis or on SRAM views that are typical only.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 14 30 14
+
+   * - Level
+     - Module and instances
+     - Cells (estimate)
+     - SRAMs
+     - Layers
+   * - top
+     - ordesa_llc
+     - 17,000
+     - 8 fakeregfile_64x64, 4 fakeregfile_128x64
+     - M1 to M7
+   * - bank partition
+     - llc_bank, as u_bank0 to u_bank3
+     - 23,000 each
+     - 4 fakeram_256x128, 1 fakeram_256x64, 4 fakeram_32x46
+     - M1 to M6
+
+That is 109,000 cells and 48 SRAMs. The bank is a hardened block, placed
+four times. Its RTL stays in the top's design description, and the top reads
+the LEF, Liberty and GDS of the bank's own run. The sign-off configurations
+are signoff/ordesa_llc.toml and signoff/llc_bank.toml, each including its
+locked limits file. Both levels have the modes func and shift.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Name
+     - Value
+     - Use
+   * - core_clk
+     - 870 MHz (1.149 ns) at netlist freeze, 900 MHz (1.111 ns) after
+       the ECO
+     - requester ports, banks, scheduler, core half of the FIFOs
+   * - mem_clk
+     - 800 MHz (1.25 ns), asynchronous
+     - AXI manager and memory half of the FIFOs
+   * - core_rst_n, mem_rst_n
+     - active low, asynchronous at the pins
+     - one for each domain
+   * - mode func
+     - scan_en = 0
+     - both clocks at their own periods
+   * - mode shift
+     - scan_en = 1
+     - both clocks at 100 MHz (10 ns)
+
+Setup uncertainty is 3% of each period (34.5 ps at 870 MHz, 33.3 ps at
+900 MHz, 37.5 ps on mem_clk, 300 ps in shift), and hold uncertainty is 8 ps.
+Timing carries 5% OCV on cells and nets and 10% on the SRAMs, whose views are
+typical only.
+
+ASAP7 scan flops have no asynchronous reset, so every flop resets
+synchronously. Each reset pin goes through a two-flop synchronizer clocked by
+its own domain. The bank gets the synchronized core reset on its port
+core_rst_n through a pipelined reset tree. req_ready and the AXI VALID
+outputs are also forced low straight from their domain's reset pin, so
+nothing is accepted or offered before the synchronizer has caught up.
+
+Units
+=====
+
+Top (ordesa_llc):
+
+* Requester port, eight times: handshake, queue control, a fakeregfile_64x64
+  queue, a head register with one whole request (about 110 bits) and the
+  response register. Next cycle's table entry is registered beside each
+  queue control, with the queue's own outstanding flags.
+* Slot table: 16 active and 16 shadow entries, with a free-running counter
+  read one cycle ahead. The current entry also goes to each bank.
+* Request crossbar 8x4 and response crossbar 4x8, selected by the registered
+  grants and by the same grants delayed by the bank latency.
+* Configuration block on port 0.
+* Memory request scheduler with eight budget counters, a bank pointer, and a
+  writeback pointer and a miss pointer for each bank, placed beside the
+  core-to-mem FIFO.
+* Two two-clock FIFOs, each a pair of fakeregfile_128x64 side by side (128
+  bits by 128 entries), with Gray-coded pointers through synchronizers.
+  R and B IDs and responses travel in a small flop FIFO beside the
+  mem-to-core pair.
+* AXI manager on mem_clk.
+
+Bank (llc_bank):
+
+* Input stage and tag lookup in four fakeram_32x46 (two ways of tag and
+  parity per 46-bit word), with valid and dirty bits in flops
+  (8 x 32 x 2), so that only refills write tag words.
+* Data array of four fakeram_256x128 (row = {set, way}, one 128-bit quarter
+  of every line each) and one fakeram_256x64 holding each line's eight
+  check bytes. A line is read or written whole in one access.
+* SEC-DED (72,64) per word, and a round-robin replacement pointer per set
+  and requester (8 x 32 x 3 flops).
+* One request register and one pending-write entry (merged 128-bit data row,
+  64-bit check row and its place) per requester.
+* FILL_LINES fill entries and FILL_LINES victim buffers.
+
+Bank boundary
+=============
+
+The bank samples the slot and request at edge E, which is the slot start
+plus 2. Its outcome report is loaded at E+2 and its response at E+4. The top
+lands the response at E+5 and loads the port register at E+6, the slot start
+plus 8. Every bank input goes to a flop or an SRAM pin through at most one
+gate, and every output comes from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 65
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - core_clk, core_rst_n, scan_en
+     - in
+     - 1
+     - clock, synchronized reset, scan enable
+   * - scan_in, scan_out
+     - in, out
+     - 4
+     - four chains
+   * - bank_ready
+     - out
+     - 1
+     - 0 from reset until the 32-word tag sweep is done
+   * - cfg_way_mask
+     - in
+     - 64
+     - [8r+7:8r] ways that requester r allocates into
+   * - cfg_inject
+     - in
+     - 3
+     - single, double and tag parity injection for this bank
+   * - slot_valid, slot_owner
+     - in
+     - 1, 3
+     - this cycle's slot on this bank and its requester
+   * - req_valid, req_write
+     - in
+     - 1
+     - a new access of slot_owner, and its direction
+   * - req_addr, req_wdata, req_wstrb, req_tag
+     - in
+     - 29, 64, 8, 4
+     - byte address [31:3], data, strobes, tag
+   * - hit_valid, hit_owner
+     - out
+     - 1, 3
+     - outcome report at E+2: the access was a read hit and is finished
+   * - rsp_valid, rsp_owner, rsp_error, rsp_data, rsp_tag
+     - out
+     - 1, 3, 1, 64, 4
+     - response at E+4, only in a slot of rsp_owner
+   * - miss_offer
+     - out
+     - 8
+     - bit r: r has a miss waiting, and a fill entry and a victim buffer are
+       free
+   * - wb_offer
+     - out
+     - 8
+     - bit r: a dirty victim of a miss of r waits to be written back
+   * - mem_grant, mem_grant_write, mem_grant_owner
+     - in
+     - 1, 1, 3
+     - one-cycle grant of the miss or writeback of a requester
+   * - mem_flit_valid, mem_flit
+     - out
+     - 1, 128
+     - from edge G+1 on consecutive cycles: 1 flit for a miss, 5 for a
+       writeback
+   * - fill_valid, fill_entry, fill_data, fill_last, fill_error
+     - in
+     - 1, 2, 128, 1, 1
+     - one R beat for this bank
+   * - wb_done_valid, wb_done_entry, wb_done_error
+     - in
+     - 1, 2, 1
+     - one B response for this bank
+   * - mem_abort
+     - in
+     - 1
+     - the memory domain is in reset (synchronized level)
+
+A command flit has the kind in [127:126] (2'b01 AR, 2'b10 AW), the ID
+{bank, entry} in [125:122] and the line address in [31:0], with all other
+bits 0. The four W data flits follow an AW flit in beat order.
+
+Read-hit pipeline
+=================
+
+The bank latency is fixed, the same for the far bank as for the near one, so
+the response crossbar can use the grants delayed by a constant. The table
+shows the register that ends each cycle of the read hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 44 34
+
+   * - Cycle
+     - Place
+     - Path
+     - Loaded at the end
+   * - 0
+     - top
+     - queue head through the request crossbar
+     - crossbar output register
+   * - 1
+     - top to bank
+     - boundary wire, up to 350 um
+     - bank input register (edge E)
+   * - 2
+     - bank
+     - tag macro address
+     - tag macros clocked
+   * - 3
+     - bank
+     - tag and parity compare, way select (critical loop 3)
+     - data and check-bit macros clocked, outcome report (E+2)
+   * - 4
+     - bank
+     - data macro outputs, word select
+     - word register
+   * - 5
+     - bank
+     - SEC-DED check and correction
+     - bank response register (E+4)
+   * - 6
+     - bank to top
+     - boundary wire, up to 350 um
+     - top landing register (E+5)
+   * - 7
+     - top
+     - response crossbar
+     - port register (E+6)
+   * - 8
+     - port
+     - rsp_valid shown
+     - none
+
+A read hit is shown in cycle 8, which leaves two cycles of the 10-cycle bound
+for wire or ECC stages that layout may call for.
+
+Critical loops
+==============
+
+Three loops must close in one cycle, because a stage in any of them breaks
+the slot bound. Long paths are cut elsewhere.
+
+#. Queue pop: head bank match, outstanding check, pop, read pointer
+   increment and the queue macro's read address pins. The registered next
+   entry and the flags beside each queue control keep this loop local to its
+   port, away from the table at the centre.
+#. Scheduler: budget check, eligible select and budget update over eight
+   counters and the 4 x 8 offer bits of each kind. It is placed beside the
+   core-to-mem FIFO in the south strip.
+#. Bank lookup: tag macro outputs, eight comparators with parity, way select
+   and the data macros' address pins.
+
+Floorplan
+=========
+
+Bank outline
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.00
+     - 4
+     - 5,617.9
+   * - fakeram_256x64
+     - 16.72 x 42.00
+     - 1
+     - 702.2
+   * - fakeram_32x46
+     - 6.08 x 11.20
+     - 4
+     - 272.4
+   * - total
+     -
+     - 9
+     - 6,592.5
+
+The bank's cells come to about 4,000 um2 with scan (an estimate). They
+include about 7,000 flops: request registers 840, pending writes 1,640, fill
+buffer 1,220, victim buffers 1,200, valid and dirty 512, replacement 768 and
+pipeline 700. At 53% starting utilization (synthesized cells plus macros over
+the core area, as the project's own script measures it) the core needs
+(6,592.5 + 4,000) / 0.53 = 19,986 um2.
+
+The height is set by two stacked 84 um data macros with their halos, 175 um,
+so utilization sets only the width: 19,986 / 175 = 114.2 um, rounded up to
+115 um. The bank is therefore 115 x 175 um (20,125 um2, 52.6%), snapped to
+the 0.27 um row and 0.054 um site grid.
+
+Two data macros stand on each of the west and east edges, and the east pair
+is mirrored so that the pins of all four (left edge, M4) face the central
+datapath, which is 81 um wide between them. The check-bit macro and the four
+tag macros sit in the middle near the north edge, close to the input stage.
+Request, response, clock, reset, scan and configuration pins are on the north
+edge, and the memory-side pins on the west half of the south edge. Supply
+pins are M6 straps.
+
+Top outline
+-----------
+
+The top is an L inside a box of 365 x 520 um, with the southeast quarter
+(x > 182 um, y < 260 um) cut away for the DRAM controller. Three banks and
+two 10 um channels set the width, 3 x 115 + 2 x 10 = 365 um. The west column
+sets the height, 100 + 175 + 10 + 175 + 60 = 520 um, and the east column
+matches it with the notch, the strip, a bank and the band,
+260 + 25 + 175 + 60 = 520 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - north band
+     - full width, y 460 to 520
+     - requester pins, the 8 queue macros (each under its port's pins),
+       port logic, slot table and arbiter at the centre, both crossbars
+   * - upper bank row
+     - y 285 to 460
+     - u_bank0, u_bank1, u_bank2 at x = 0, 125, 250, all R0
+   * - lower bank
+     - x 0 to 115, y 100 to 275
+     - u_bank3, R0
+   * - south strip
+     - x 0 to 182, y 0 to 100
+     - scheduler, both FIFO pairs, AXI manager, the mem_clk domain
+   * - strip beside the notch
+     - x 125 to 182, y 100 to 285
+     - u_bank1's memory side, going down to the south strip
+   * - strip under u_bank2
+     - x 182 to 365, y 260 to 285
+     - u_bank2's memory side, AW and AR
+
+The box is 189,800 um2, the notch 47,580 um2 and the L 142,220 um2. The four
+banks take 80,500 um2, so the top owns 61,720 um2 (43%), because four equal
+partitions do not tile three quadrants. The top's 17,000 cells (about
+3,000 um2, an estimate) and 12 macros (3,000 um2) fill only 10% of that,
+so the top is sized by its wiring, not by its cells.
+
+Each micron added to the band or to the strip under u_bank2 adds two to the
+box's height, because the notch is half the height. The band's and the
+strip's heights are therefore settled at the first global route, before the
+outline is frozen.
+
+Channels and strips
+-------------------
+
+M7 runs north-south over the partitions. It carries u_bank3's request and
+response buses from the band over u_bank0, and u_bank0's memory-side buses
+over u_bank3 to the south strip, with the vias dropping in the 10 um channel
+between the two banks. East-west wiring uses only the band and the strips,
+on M4 (0.048 um pitch) and M6 (0.064 um pitch). Usable tracks below allow
+about 14% for the supply stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 22 20 22
+
+   * - Region
+     - Width (um)
+     - Tracks, raw and usable
+     - Nets at the worst cut
+     - Use
+   * - north band
+     - 60
+     - 2,187 and 1,880 (M4, M6)
+     - about 1,240
+     - 66%
+   * - strip under u_bank2
+     - 25
+     - 910 and 780 (M4, M6)
+     - about 400
+     - 51%
+   * - M7 over u_bank0
+     - 115
+     - 1,797 and 1,545
+     - about 330
+     - 21%
+   * - M7 over u_bank3
+     - 115
+     - 1,797 and 1,545
+     - about 290
+     - 19%
+   * - channels between banks
+     - 10
+     - 364 (M4, M6) or 364 (M5, M7)
+     - via drops, clock, reset, supply
+     - low
+
+The band's worst cut lies beside the arbiter. It is crossed by four ports'
+head registers and responses (4 x 110 and 4 x 70 nets) and by the buses of
+u_bank0 and u_bank3 with their configuration (about 520 nets). The strip
+under u_bank2 carries u_bank2's memory side (about 300 nets) and AW and AR
+(about 100), and W stays off it, on the notch's west edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Group
+     - Pins
+     - Edge and length
+     - Placement
+   * - requester ports 0 to 7
+     - 1,448
+     - north, 365 um
+     - in port order, each port (181 pins) above its queue macro, on M5
+       and M7
+   * - AW and AR
+     - 102
+     - notch north, 183 um
+     - beside the strip under u_bank2
+   * - W, R and B
+     - 292
+     - notch west, 260 um
+     - beside the FIFO pairs, on M4 and M6
+   * - clocks, resets, scan
+     - 47
+     - west
+     - core_clk within the band's height, mem_clk within the south strip's
+
+Timing budgets
+==============
+
+Bank ports are registered on the bank side. Their budgets are 65% of the
+period outside the bank and 35% inside. The RTL and floorplan aim at
+900 MHz, because after the freeze only the ECO's sizing and buffering (at
+most 4% of each level's instances) can close the step from 870 MHz. Placed
+slow-corner timing is judged against 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Budget (ps)
+     - 870 MHz
+     - 900 MHz
+   * - period
+     - 1,149
+     - 1,111
+   * - setup uncertainty, 3%
+     - 34
+     - 33
+   * - bank port, inside (35%)
+     - 402
+     - 389
+   * - bank port, outside (65%)
+     - 747
+     - 722
+   * - requester port, inside after 500 ps outside
+     - 615
+     - 578
+   * - AXI port, inside after 450 ps outside (mem_clk)
+     - 762
+     - 762
+
+Outside the bank, the top has about 720 ps at 900 MHz for its launching
+flop, the last crossbar stage and up to 350 um of buffered wire (u_bank3's
+north pins are about 320 um from the arbiter, and u_bank2's memory side
+about 350 um from the FIFOs). With about 60 ps of clock-to-output and 150 ps
+for the crossbar stage (estimates at the slow corner), that leaves about
+1.4 ps per micron of wire.
+
+Clock tree
+==========
+
+core_clk enters at the west edge within the band's height. Its tree allows
+for the banks' insertion delay from their Liberty views, and the SRAM clock
+pins hang on the register tree rather than on a tree of their own. mem_clk
+enters within the south strip's height and has a small tree in the memory
+region. The two clocks meet only at the FIFO synchronizers.
+
+Power grid and IR drop
+======================
+
+Each bank has M5 and M6 stripes, with M5 over the SRAMs' M4 supply pins, and
+M6 supply pins. The top has M7 straps across the L that join the banks' M6
+pins, and M5 and M6 stripes of its own. Because a bank's cells see the top's
+drop at the bank's pins plus the bank's own, the 3% per rail is shared out as
+1% inside the bank and 2% at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 18 18
+
+   * - Macro
+     - Power (mW)
+     - Level
+     - Count
+     - Total (mW)
+   * - fakeram_256x128
+     - 4.0
+     - bank
+     - 4
+     - 16.0
+   * - fakeram_256x64
+     - 2.5
+     - bank
+     - 1
+     - 2.5
+   * - fakeram_32x46
+     - 0.8
+     - bank
+     - 4
+     - 3.2
+   * - fakeregfile_64x64
+     - 1.2
+     - top
+     - 8
+     - 9.6
+   * - fakeregfile_128x64
+     - 1.6
+     - top
+     - 4
+     - 6.4
+
+That is 21.7 mW of macros in each bank and 16.0 mW in the top's own area,
+102.8 mW in all. Cell power comes from the workload run's activity, and
+every power and IR figure is an estimate.
+
+Cells and scan
+==============
+
+SLVT cells are at most 35% of the cells of each level, at 870 MHz and after
+the ECO. Sign-off has no figure for it, so the project's own script counts it
+per level. Clock gates are ICGx1 behind a wrapper, with their test enable on
+scan_en.
+
+Flops are swapped for scan flops after the floorplan, and chains are
+stitched by location after global placement. No chain crosses a clock
+domain, so there are no lockup latches, and no chain ends on the first stage
+of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Chains
+     - scan_in bits
+     - Domain
+     - Flops per chain (estimate)
+   * - top, 4
+     - [3:0]
+     - core_clk
+     - about 850
+   * - top, 1
+     - [4]
+     - mem_clk
+     - about 500
+   * - each bank, 4
+     - [8:5], [12:9], [16:13], [20:17]
+     - core_clk
+     - about 1,750
+
+The longest chain shifts in about 17.5 us at 100 MHz.
+
+Verification
+============
+
+The specification (this plan and doc/interface.rst) and the reference model
+(model/ordesa_llc.py) come before the RTL. The model's self-test runs with
+``python3 model/ordesa_llc.py --self-test``, and ``--bound`` prints the terms
+of the miss bound. Two Murphi models check the protocols before the bank's
+RTL is written: the messages between bank, scheduler and AXI, and the bank
+pipeline cycle by cycle, at two requesters, two lines of one set and the
+smallest fill buffer. Each counterexample becomes a testbench case.
+
+.. FILL: add what the Murphi models cover and leave out, from their findings, once they are in.
+
+The self-checking testbench is written from the specification, and tests the
+bank where it stands. Its runs are workload, random, miss_backpressure,
+collisions, config_midtraffic, ecc_inject, core_reset and mem_reset. The
+locked goals are a read-hit latency of at most 10 cycles and at least 3,900
+bank accesses per 1,000 cycles.
+
+Set after the first synthesis
+=============================
+
+These are set from the first synthesis and the first global route, and this
+plan is updated with them:
+
+* FILL_LINES, within 1 to 4, to bring the bank nearest 23,000 cells (2 until
+  then). When you change it, run ``python3 model/ordesa_llc.py --bound F 0 0``
+  and carry the new bound into doc/interface.rst.
+* The bank outline from 53%, with the measured cell area.
+* The heights of the band and of the strips, from the first global route.
+* The chain lengths.
