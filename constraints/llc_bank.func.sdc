@@ -1,0 +1,3 @@
+# Bank partition, functional mode
+set sdc_mode func
+source [file join [file dirname [info script]] llc_bank.sdc]

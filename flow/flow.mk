@@ -1,0 +1,98 @@
+# Bank flow targets
+
+ifndef PNR_RUN
+include tools/tools.mk
+endif
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_PERIOD ?= 1111
+export PLATFORM_DIR
+
+# Bank sources and results
+BANK_SOURCES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/bank/*.sv)))
+BANK_MACROS := fakeram_256x128 fakeram_256x64 fakeram_32x46
+BANK_SYNTH := build/synth/llc_bank
+BANK_NETLIST ?= $(BANK_SYNTH)/llc_bank.v
+BANK_RESULTS := build/flow/llc_bank
+BANK_SDC := constraints/llc_bank.func.sdc
+BANK_FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/llc_bank/setup.tcl
+BANK_ENV = FLOW_NETLIST=$(BANK_NETLIST) FLOW_RESULTS=$(BANK_RESULTS) FLOW_SDC=$(BANK_SDC) CORE_PERIOD=$(FLOW_PERIOD)
+
+# Top sources
+TOP_SOURCES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/llc_bank.sv
+TOP_MACROS := fakeregfile_64x64 fakeregfile_128x64
+TOP_SYNTH := build/synth/ordesa_llc
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth-llc_bank synth-ordesa_llc floorplan-llc_bank pdn-llc_bank place-llc_bank ci-llc_bank eq-llc_bank
+
+synth-llc_bank: $(BANK_NETLIST)
+synth-ordesa_llc: $(TOP_SYNTH)/ordesa_llc.v
+floorplan-llc_bank: $(BANK_RESULTS)/floorplan.odb
+pdn-llc_bank: $(BANK_RESULTS)/pdn.odb
+place-llc_bank: $(BANK_RESULTS)/place.odb
+
+# Synthesize the bank from a copy of its sources, which equivalence reads too
+BANK_SOURCE_COPIES = $(addprefix $(BANK_SYNTH)/sources/,$(notdir $(BANK_SOURCES)))
+
+$(BANK_SYNTH)/inputs.stamp: $(BANK_SOURCES) constraints/llc_bank.sdc $(BANK_SDC) $(SYNTH_SCRIPT) FORCE
+	$(content_stamp)
+
+$(BANK_SYNTH)/llc_bank.v: $(BANK_SYNTH)/inputs.stamp
+	@rm -rf $(@D)/sources
+	@mkdir -p $(@D)/sources
+	cp $(BANK_SOURCES) $(@D)/sources/
+	@echo "Synthesizing llc_bank at $(FLOW_PERIOD) ps"
+	SYNTH_TOP=llc_bank SYNTH_SOURCES="$(BANK_SOURCE_COPIES)" SYNTH_SDC=$(BANK_SDC) SYNTH_OUT=$(@D) \
+	  SYNTH_MACROS="$(BANK_MACROS)" CORE_PERIOD=$(FLOW_PERIOD) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@$(call check_synth_log,$(@D)/synth.log)
+
+# Synthesize the top with the bank as a black box
+$(TOP_SYNTH)/ordesa_llc.v: $(TOP_SOURCES) constraints/ordesa_llc.sdc constraints/ordesa_llc.func.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "Synthesizing ordesa_llc at $(FLOW_PERIOD) ps"
+	SYNTH_TOP=ordesa_llc SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=constraints/ordesa_llc.func.sdc SYNTH_OUT=$(@D) \
+	  SYNTH_MACROS="$(TOP_MACROS)" SYNTH_BLACKBOXES=llc_bank CORE_PERIOD=$(FLOW_PERIOD) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@$(call check_synth_log,$(@D)/synth.log)
+
+# Floorplan, scan swap, power grid and placement of the bank
+$(BANK_RESULTS)/floorplan.stamp: $(BANK_NETLIST) $(BANK_SDC) constraints/llc_bank.sdc $(BANK_FLOW_LIB) flow/llc_bank/floorplan.tcl FORCE
+	$(content_stamp)
+
+$(BANK_RESULTS)/floorplan.odb: $(BANK_RESULTS)/floorplan.stamp
+	$(call bank_stage,floorplan)
+
+$(BANK_RESULTS)/pdn.odb: $(BANK_RESULTS)/floorplan.odb flow/llc_bank/pdn.tcl
+	$(call bank_stage,pdn)
+
+$(BANK_RESULTS)/place.odb: $(BANK_RESULTS)/pdn.odb flow/llc_bank/place.tcl
+	$(call bank_stage,place)
+
+# Run the bank through global placement and its checks, then prove the netlist
+ci-llc_bank: place-llc_bank eq-llc_bank
+
+eq-llc_bank: $(BANK_RESULTS)/place.odb
+	$(call eq_bank,$(BANK_RESULTS)/place.v)
+
+# Touch a stamp only when the content of its inputs changes
+# A step then reruns after a real edit, not after a checkout or a rebuild
+# that gives the same files.
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+define bank_stage
+	@mkdir -p $(BANK_RESULTS)
+	@echo "Running llc_bank $(1)"
+	$(BANK_ENV) $(PNR_RUN) flow/llc_bank/$(1).tcl > $(BANK_RESULTS)/$(1).log 2>&1 || { tail -40 $(BANK_RESULTS)/$(1).log; exit 1; }
+	@$(call check_pnr_log,$(BANK_RESULTS)/$(1).log)
+	@grep -E "^(Floorplan|Utilization|Macros|Supplies|Constraints|Scan|Timing|Vt mix|Saved)" $(BANK_RESULTS)/$(1).log || true
+endef
+

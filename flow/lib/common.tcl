@@ -1,0 +1,66 @@
+# Shared flow procedures
+
+# Read the kit's views at the slow corner, three Vt flavours
+proc read_kit_views {macros} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt_tag {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt_tag}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+  }
+  foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# Load the netlist, or the previous stage's database, with the constraints
+proc load_stage {top previous} {
+  if {$previous eq ""} {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design $top
+  } else {
+    read_db $::env(FLOW_RESULTS)/$previous.odb
+  }
+  set ::core_period $::env(CORE_PERIOD)
+  read_sdc $::env(FLOW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Save a stage as a database and a DEF
+proc save_stage {stage} {
+  write_db $::env(FLOW_RESULTS)/$stage.odb
+  write_def $::env(FLOW_RESULTS)/$stage.def
+  puts "Saved $stage in $::env(FLOW_RESULTS)"
+}
+
+# Find instances of a master, sorted by name
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Names of ports that match patterns, in bit order, each once
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [lmap p [get_ports $pattern] { get_full_name $p }]] {
+      if {$port ni $names} {
+        lappend names $port
+      }
+    }
+  }
+  return $names
+}
