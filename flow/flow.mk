@@ -25,7 +25,7 @@ TOP_SYNTH := build/synth/ordesa_llc
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth-llc_bank synth-ordesa_llc floorplan-llc_bank pdn-llc_bank place-llc_bank ci-llc_bank eq-llc_bank
+.PHONY: synth-llc_bank synth-ordesa_llc floorplan-llc_bank pdn-llc_bank place-llc_bank abstract-llc_bank ci-llc_bank eq-llc_bank
 
 synth-llc_bank: $(BANK_NETLIST)
 synth-ordesa_llc: $(TOP_SYNTH)/ordesa_llc.v
@@ -70,6 +70,15 @@ $(BANK_RESULTS)/pdn.odb: $(BANK_RESULTS)/floorplan.odb flow/llc_bank/pdn.tcl
 
 $(BANK_RESULTS)/place.odb: $(BANK_RESULTS)/pdn.odb flow/llc_bank/place.tcl
 	$(call bank_stage,place)
+
+# Abstract of the placed bank for the top: LEF and the slow timing view
+# The top places and times on these until the routed bank's views replace them.
+abstract-llc_bank: $(BANK_RESULTS)/llc_bank.lef
+
+$(BANK_RESULTS)/llc_bank.lef $(BANK_RESULTS)/llc_bank_slow.lib &: $(BANK_RESULTS)/place.odb flow/llc_bank/abstract.tcl
+	@echo "Writing the llc_bank abstract from placement"
+	ABSTRACT_STAGE=place ABSTRACT_NAME=slow FLOW_CORNER=SS $(BANK_ENV) $(PNR_RUN) flow/llc_bank/abstract.tcl \
+	  > $(BANK_RESULTS)/abstract_slow.log 2>&1 || { tail -40 $(BANK_RESULTS)/abstract_slow.log; exit 1; }
 
 # Run the bank through global placement and its checks, then prove the netlist
 ci-llc_bank: place-llc_bank eq-llc_bank

@@ -1,7 +1,7 @@
 # Shared flow procedures
 
-# Read the kit's views at the slow corner, three Vt flavours
-proc read_kit_views {macros} {
+# Read the kit's views at one corner (SS, TT or FF), three Vt flavours
+proc read_kit_views {macros {corner SS}} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt_tag {R L SL} {
@@ -11,9 +11,9 @@ proc read_kit_views {macros} {
     read_lef $platform/lef/$macro.lef
   }
   foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
     }
   }
   foreach macro $macros {

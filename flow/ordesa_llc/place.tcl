@@ -1,0 +1,41 @@
+# Top-level placement
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/regions.tcl
+load_stage ordesa_llc floorplan
+
+# Place globally
+# The routing layers are set first, because the placer estimates congestion from them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_placement -timing_driven -routability_driven -density 0.60
+
+# Stitch the scan chains by location
+# The top's own flops form four core_clk chains and one mem_clk chain. The
+# banks' chains pass through on scan_in and scan_out bits 5 to 20.
+stitch_scan_chains [list \
+  [list core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}] \
+  [list mem_clk {scan_in[4]} {scan_out[4]}]] \
+  $results/scan_chains.rpt
+
+# Buffer high fan-out nets such as scan_en, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+set timing_report $results/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $timing_report
+report_checks -path_delay min -group_path_count 5 >> $timing_report
+report_tns >> $timing_report
+report_wns >> $timing_report
+puts [format "Timing: period %s ps, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  $::env(CORE_PERIOD) [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# Check the result
+check_constrained $results/place_unconstrained.rpt
+check_macros
+check_supplies {VDD VSS}
+write_verilog $results/place.v
+save_stage place
