@@ -35,7 +35,7 @@ $(TOP_RESULTS)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) constraints/ordesa_llc.s
 	$(call top_stage,floorplan)
 
 # Placement and scan stitching
-$(TOP_RESULTS)/place.odb: $(TOP_RESULTS)/floorplan.odb flow/ordesa_llc/place.tcl
+$(TOP_RESULTS)/place.odb: $(TOP_RESULTS)/floorplan.odb flow/ordesa_llc/place.tcl flow/ordesa_llc/groups.tcl
 	$(call top_stage,place)
 
 # First global route, with congestion by region
@@ -74,5 +74,5 @@ define top_stage
 	@echo "Running ordesa_llc $(1)"
 	$(TOP_ENV) $(PNR_RUN) flow/ordesa_llc/$(1).tcl > $(TOP_RESULTS)/$(1).log 2>&1 || { tail -40 $(TOP_RESULTS)/$(1).log; exit 1; }
 	@$(call check_pnr_log,$(TOP_RESULTS)/$(1).log)
-	@grep -E "^(Floorplan|Utilization|Macros|Supplies|Constraints|Scan|Timing|Congestion|Saved)" $(TOP_RESULTS)/$(1).log || true
+	@grep -E "^(Floorplan|Utilization|Macros|Supplies|Constraints|Scan|Timing|Congestion|Groups|Saved)" $(TOP_RESULTS)/$(1).log || true
 endef

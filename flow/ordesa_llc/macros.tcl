@@ -30,7 +30,6 @@ foreach queue [instances_of fakeregfile_64x64] {
 # Place the clock-crossing FIFO pairs beside the notch's west edge
 # A macro written on core_clk belongs to the core-to-mem pair, which stands above
 # the mem-to-core pair, matching W above R and B on the notch edge.
-set fifo_x0 [on_sites [expr {$notch_x - $margin - 30}]]
 set fifo_pitch_x [on_sites 12]
 set fifo_rows [dict create core_clk [on_rows [expr {$margin + 55}]] mem_clk [on_rows [expr {$margin + 8}]]]
 set fifo_columns [dict create core_clk 0 mem_clk 0]

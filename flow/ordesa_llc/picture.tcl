@@ -14,5 +14,6 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 read_lef $::env(BANK_LEF)
 read_def $results/groute.def
 
-# Draw the placed cells, macros, banks and pins
-save_image -resolution 0.25 $results/ordesa_llc.png
+# Draw the placed cells, macros, banks and pins, with the supply grid hidden
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $results/ordesa_llc.png

@@ -2,7 +2,11 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/regions.tcl
+source [file dirname [info script]]/groups.tcl
 load_stage ordesa_llc floorplan
+
+# Keep the scheduler and the core side of the FIFOs in the south strip
+place_in_region memory_core $memory_core_box [memory_core_cells]
 
 # Place globally
 # The routing layers are set first, because the placer estimates congestion from them.
@@ -17,9 +21,12 @@ stitch_scan_chains [list \
   [list mem_clk {scan_in[4]} {scan_out[4]}]] \
   $results/scan_chains.rpt
 
-# Buffer high fan-out nets such as scan_en, then legalize
+# Buffer high fan-out nets such as scan_en and the reset tree
 estimate_parasitics -placement
 repair_design
+
+# Size and buffer the late paths, then legalize
+repair_timing -setup
 detailed_placement
 check_placement
 

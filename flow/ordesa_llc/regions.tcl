@@ -46,6 +46,9 @@ set strip_west_x [expr {[lindex $bank_columns 0] + $bank_width + $channel}]
 set notch_x [on_sites [expr {$strip_west_x + $middle_strip_width + $margin}]]
 set notch_y [on_rows [expr {$upper_row_y - $notch_strip_height - $margin}]]
 
+# Stand the clock-crossing FIFO pairs 30 um inside the notch's west edge
+set fifo_x0 [on_sites [expr {$notch_x - $margin - 30}]]
+
 # Outline polygons
 set die_outline [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height]
 set core_outline [list $margin $margin \
@@ -70,3 +73,11 @@ set regions [list \
 
 # Keep-out around macros and banks
 set macro_halo 2
+
+# Hold the core-side memory logic in the south strip, under u_bank3's memory pins
+# u_bank0's memory nets then drop straight south over u_bank3, and u_bank1's and
+# u_bank2's come down the middle strip, so none of them needs the channel
+# between u_bank0 and u_bank3. The rows just under u_bank3 are left to the
+# buffers at its pins, because the placer keeps other cells out of a region.
+set memory_pins_east [expr {[lindex $bank_columns 0] + 60}]
+set memory_core_box [list $margin $margin [on_sites $memory_pins_east] [on_rows [expr {$lower_bank_y - 16}]]]
