@@ -6,7 +6,12 @@ The plan was reviewed against the requirements alone before design work
 began, in three parts: ordinary operation (OP), limits, errors and mode
 changes (LM), and budgets (BU). Every finding below was shown with a failing
 case and has been fixed in the plan and doc/interface.rst, or is kept with
-its reason. Testbench runs are named by their plusargs (``+test=NAME``).
+its reason. The rows SP and MC come from specifying the interface and
+model-checking the bank protocol, after the first review, and changed the
+architecture in the same way. Testbench runs are named by their plusargs
+(``+test=NAME``), bench cases by their file in tests/cases (written as
+descriptions, not yet run by the testbench), and the Murphi models
+bank_messages and bank_pipeline run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +161,100 @@ its reason. Testbench runs are named by their plusargs (``+test=NAME``).
        parameter set from trial synthesis, and doc/interface.rst derives the
        miss bound from the value chosen.
      - The first synthesis, with the cell counts recorded.
+   * - SP-1
+     - high
+     - With one round-robin pointer over requesters for all banks, grants on
+       other banks moved the pointer past requester 3 each time its bank had
+       no free fill entry, so its miss could wait without limit and the miss
+       bound did not hold.
+     - Round robin over banks, writebacks before misses within a bank, and a
+       miss pointer and a writeback pointer for each bank.
+     - Reference model self-test (scheduler fairness per bank).
+       ``+test=miss_backpressure``.
+   * - SP-2
+     - high
+     - Requester 0 spent its budget while its dirty victim sat in a victim
+       buffer. The buffer stayed taken until the next budget period, and
+       since a miss is offered only with a free victim buffer, every
+       requester's misses on that bank waited for requester 0's period.
+     - Writebacks are always eligible, and are charged only while the
+       requester's counter is above 0.
+     - Reference model self-test (budgets). ``+test=miss_backpressure``.
+   * - MC-1
+     - high
+     - The offers and the grant are registered, so a grant made before the
+       offers showed the previous grant reached a bank whose fill entry or
+       victim buffer was already taken (a grant without an offer).
+     - No grant to a bank in the cycles after a grant to it while its offers
+       are stale. With the offers landed in a register at the top, that is
+       4 cycles.
+     - bank_messages. miss_grant_twice.txt.
+   * - MC-2
+     - high
+     - With the victim valid until the victim read, another requester's
+       write hit made a clean victim dirty after the offer, which withdrew
+       the offer under the scheduler or left a dirty victim without a
+       buffer. Write hits on the victim way also left pending writes that
+       landed in the refilled row.
+     - The victim is invalidated in the miss's own lookup. A miss is offered
+       only while a fill entry and a victim buffer are free, the grant
+       reserves a victim buffer only for a dirty victim, and a way with a
+       pending write is never a victim.
+     - bank_pipeline, and a three-line variant of bank_messages (over 20
+       million states, not run by ``make model``). victim_made_dirty.txt,
+       victim_with_pending_write.txt, shared_mask_victims.txt.
+   * - MC-3
+     - high
+     - Two requesters missed on one line before either was granted, and
+       both fetched it (the line held twice). A miss on a line in a victim
+       buffer, or on another miss's unread dirty victim, fetched stale data
+       from memory.
+     - Such an access waits and repeats its whole lookup in each usable slot:
+       while another requester's miss of the line is outstanding, while the
+       line is another miss's unread dirty victim, and while a victim buffer
+       holds it.
+     - bank_messages and bank_pipeline. same_line_two_misses.txt,
+       miss_during_writeback.txt, miss_on_victim_line.txt.
+       ``+test=collisions``.
+   * - MC-4
+     - high
+     - A refill wrote a tag word in the cycle in which another miss's lookup
+       in the same word took its copy of the other way. That copy was a
+       cycle old, so the second refill put back the first's old tag.
+     - The refill's new tag half is passed to the copy taken in the same
+       cycle, in addition to every waiting miss's copy (OP-2).
+     - bank_pipeline. refill_tag_copy_same_cycle.txt, refill_tag_copy.txt.
+   * - MC-5
+     - high
+     - A table with two slots of one requester on a bank 3 cycles apart
+       started owed work before the previous slot's work had updated the
+       request register, so a refill ran twice or a write-back read an
+       entry before its merge.
+     - A slot carries work only if the requester's previous work on the bank
+       started at least 4 cycles earlier, else it is idle. The miss bound
+       counts only such slots.
+     - bank_pipeline. owed_work_close_slots.txt. Reference model self-test
+       (miss bound with close slots).
+   * - MC-6
+     - high
+     - The memory domain left reset before a bank had answered its granted
+       misses, so a fill entry waited for ever for beats that would never
+       come.
+     - The memory side runs again only after every bank has answered its
+       granted misses and freed its victim buffers waiting for B, and both
+       mem-to-core FIFOs are empty. The banks see the reset for at least 16
+       cycles.
+     - bank_messages. mem_reset_fill_waiting.txt. ``+test=mem_reset``.
+   * - MC-7
+     - high
+     - With the victim invalidated at the lookup (MC-2), a miss whose refill
+       had an error beat, or met a memory reset before its last beat, left
+       its dirty victim invalid, and the dirty data was lost.
+     - The error answer sets the dirty victim's valid and dirty bits again.
+       Its tag and row were never touched, and MC-3 kept every other copy
+       out. A clean victim stays invalid.
+     - bank_messages. refill_error_dirty_victim.txt.
+       ``+test=miss_backpressure`` (an error on a refill), ``+test=mem_reset``.
 
 The budget part also checked and found sound the SRAM areas and bank
 utilization, the requester and AXI pin counts against the edges, the M7

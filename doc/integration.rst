@@ -3,8 +3,8 @@ Ordesa-LLC integration notes
 =============================
 
 Ordesa-LLC is delivered as one hardened block, ordesa_llc, an L-shaped
-macro of 365 x 520 um whose southeast quarter is left free for the DRAM
-controller. It contains four hardened llc_bank partitions and 48 SRAMs, and
+macro of 374.5 x 526.8 um whose southeast quarter (x above 186.6 um,
+y below 262.2 um) is left free for the DRAM controller. It contains four hardened llc_bank partitions and 48 SRAMs, and
 is routed on M1 to M7. These notes give what you need to place it in the
 chip. The port behaviour is specified in doc/interface.rst, and the
 floorplan and budgets in doc/plan.rst.
@@ -30,8 +30,8 @@ Clocks
        AXI subordinate port
 
 The two clocks may start in any order and need no phase relation. Both pins
-are on the west edge, core_clk within the height of the north band (y 460
-to 520 um) and mem_clk within the south strip (y 0 to 100 um). Neither clock
+are on the west edge, core_clk within the height of the north band (y 465.8
+to 526.8 um) and mem_clk within the south strip (y 0 to 101 um). Neither clock
 may stop while its domain is out of reset and traffic is in flight, because
 the FIFO handshakes count on both clocks running.
 
@@ -194,15 +194,42 @@ Both revisions are delivered: the signed-off 870 MHz database and the
 Building
 ========
 
-Every view is rebuilt from a clean checkout with the installed tools, and
+Everything is rebuilt from a clean checkout with the installed tools, and
 build products go under build/. The bank is built first, because the top
-reads its LEF, Liberty and GDS. Stage targets exist for each level (for
-example ``make synth-llc_bank``, ``make place-llc_bank`` and
-``make groute-ordesa_llc``). ``make signoff`` rebuilds both levels and both
-revisions to GDS, and runs sign-off and the project's own checks. The tools
-that run each step are listed in tools/README.rst.
+reads its views. The tools that run each step are listed in
+tools/README.rst.
 
-.. FILL: give the make targets for the hand-off views and for the ECO revision once the top-level Makefile is in.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - the checks run on every change: the locked limits, the documents,
+       the reference model's self-test, the bench and mutants at both
+       levels, the bank through global placement with equivalence, the
+       early sign-off checks at both levels, and the floorplan and scan
+       target checks
+   * - ``make bench``
+     - every testbench run, each with its verdict and figures
+   * - ``make model``
+     - the two Murphi models of the bank protocol (outside CI, needs the
+       Debian package rumur)
+   * - ``make place-llc_bank``
+     - the bank through synthesis, floorplan, power grid and placement
+   * - ``make abstract-llc_bank``
+     - the bank's placed abstract (LEF and a slow-corner Liberty view),
+       which the top reads
+   * - ``make groute-ordesa_llc``
+     - the top through floorplan, placement and its first global route, on
+       the bank's placed abstract
+   * - ``make picture-ordesa_llc``
+     - a picture of the top after global route
+
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), the ``make
+signoff`` run and the 900 MHz ECO revision are not built yet, and the
+Makefile has no targets for them so far.
 
 What is an estimate
 ===================
@@ -210,4 +237,4 @@ What is an estimate
 The SRAMs in this kit have abstract views with typical timing and power
 only. Every figure that rests on them (SRAM paths, power, IR drop) is an
 estimate, and sign-off carries a 10% derate on the SRAMs for timing. The
-cell counts in doc/plan.rst are estimates until the first synthesis.
+cell counts in doc/plan.rst come from synthesis.

@@ -238,8 +238,9 @@ them from another port, is an ordinary memory access.
 Slot table and slot timing
 ==========================
 
-The slot counter is 4 bits wide. It starts at 0 in the first cycle after the
-core reset is released, counts up every cycle and wraps from 15 to 0. Entry
+The slot counter is 4 bits wide. After a core reset it is 0 in the first
+cycle in which req_ready is high (every bank has finished its tag sweep), and
+from there it counts up every cycle and wraps from 15 to 0. Entry
 *e* of the active table is in force in the cycles in which the counter is
 *e*. An entry names, for each bank, either no requester or one requester, and
 names a requester for one bank at most. The cycle in which an entry gives
@@ -289,8 +290,14 @@ Work in a requester's slots
 
 The array takes one access per cycle, and no macro has a write mask. While
 an access of *r* is outstanding on *b*, the later slots of *r* on *b* carry no
-new request, and the bank spends them on the extra work of that access. Call
-the popping slot *s1* and the next slot of *r* on *b* *s2*.
+new request, and the bank spends them on the extra work of that access.
+
+A slot of *r* on *b* carries work only if the previous slot of *r* on *b*
+that carried work started at least 4 cycles earlier, because that work is
+still in the bank's pipeline. Otherwise the slot is left idle. A slot that can
+carry work is called usable below. With the default table every slot is
+usable. Call the popping slot *s1* and the next usable slot of *r* on *b*
+*s2*.
 
 .. list-table::
    :header-rows: 1
@@ -305,15 +312,26 @@ the popping slot *s1* and the next slot of *r* on *b* *s2*.
      - free for a new access
      - cycle 8 of s1
    * - write hit
-     - lookup, line read, merge into r's pending-write entry
+     - lookup, line read, merge into the pending-write entries of the line
      - s2 writes the merged data row and check row back
      - cycle 8 of s2
-   * - read or write miss
-     - lookup and victim choice, then the miss waits for its grant
-     - idle until the last R beat, then a victim read in the first slot
-       that starts after it and the refill write (tag, four data rows and
-       check row, write data merged) in the next
+   * - read or write miss, dirty victim
+     - lookup, victim chosen and invalidated, then the miss waits for its
+       grant
+     - idle until the last R beat, then a victim read in the first usable
+       slot that starts after it and the refill write (tag, four data rows
+       and check row, write data merged) in the next
      - cycle 8 of the refill slot
+   * - read or write miss, clean victim
+     - as above
+     - idle until the last R beat, then the refill write in the first
+       usable slot that starts after it
+     - cycle 8 of the refill slot
+   * - access that must wait (see `Requests that meet`_)
+     - lookup, nothing changed
+     - the lookup is repeated in each usable slot until it hits or is
+       accepted as a miss
+     - as for the outcome of the last lookup
    * - tag parity error
      - lookup
      - free for a new access
@@ -323,22 +341,21 @@ the popping slot *s1* and the next slot of *r* on *b* *s2*.
      - free for a new access
      - cycle 8 of s1, rsp_error
    * - write into a word with a double error
-     - lookup and line read
-     - s2 writes nothing
-     - cycle 8 of s2, rsp_error
+     - lookup and line read, write refused
+     - free for a new access
+     - cycle 8 of s1, rsp_error
    * - miss whose refill has an error beat
      - as a miss
-     - the first slot that starts after the last beat
+     - the first usable slot that starts after the last beat puts a dirty
+       victim back
      - cycle 8 of that slot, rsp_error
    * - configuration packet
      - none in the bank
      - none
      - cycle 8 of s1
 
-.. FILL: confirm with the bank RTL that a write refused for a double error answers in s2 and that a clean victim still uses the victim-read slot.
-
-So a write costs a requester two of its slots on the bank, and every response
-of *r* is shown in cycle 8 of one of the slots of *r*.
+So a write hit costs a requester two of its slots on the bank, and every
+response of *r* is shown in cycle 8 of one of the slots of *r*.
 
 Throughput
 ----------
@@ -359,16 +376,39 @@ most once among a bank's ways, fill buffer and victim buffers.
 
 Way masks decide where a requester's misses allocate. The victim of a miss of
 *r* in set *s* is chosen by a round-robin pointer kept for each set and
-requester: starting at the pointer, the first way that is in WAY_MASK[r] and
-has no pending fill or pending write. The pointer then moves to the way after
-the victim. Pointers are 0 after reset, and an invalid way is not preferred.
+requester. Starting at the pointer, it is the first way that meets all of
+these:
+
+* it is in WAY_MASK[r],
+* it is not the victim of another requester's miss that is still waiting,
+  being filled or being answered,
+* it holds no pending write, and no write hit in the cycle before takes it,
+* it is not the way chosen for a lookup in the same set one cycle earlier,
+  whatever that lookup's outcome.
+
+The pointer then moves to the way after the victim. Pointers are 0 after
+reset, and an invalid way is not preferred. When no way qualifies, the miss
+waits like an access that meets other work (see `Requests that meet`_).
+
+A miss takes its victim out of the cache in its own lookup. The victim's
+valid and dirty bits are cleared, and its tag and data stay in the array
+until the refill overwrites them. From then on an access to the victim's line
+misses. A dirty victim is read into a victim buffer after the last R beat and
+written back from there.
 
 Each bank has FILL_LINES fill entries and FILL_LINES victim buffers
 (FILL_LINES is 2, within 1 to 4). A miss of *r* is offered to the scheduler
 while a fill entry and a victim buffer are both free, whatever the state of
-its victim. A granted miss holds its fill entry until its refill is written,
-and a victim buffer until its victim is found clean at the victim read or,
-when it is dirty, until the writeback's B response.
+its victim, so the offers of one bank rise and fall together. The grant takes
+a fill entry, and also a victim buffer when the victim is dirty. A granted
+miss holds its fill entry until its refill is written, and its victim buffer
+until the writeback's B response.
+
+A miss that ends without a refill (an error beat, or a memory reset before
+its last beat) frees its fill entry and victim buffer and is answered with
+rsp_error. A dirty victim is then put back, valid and dirty, as it was,
+because nothing could reach it while it was invalid. A clean victim stays
+invalid.
 
 Configuration registers
 =======================
@@ -429,15 +469,16 @@ registers can't be read back.
 
 A packet pops in a slot of requester 0 on the bank that its own address
 names (req_addr[7:6]), and waits like an access when requester 0 has an
-outstanding access on that bank. When each packet takes effect is given
-below. A packet answered in cycle *c* is in force for everything that starts
-after *c*, and for work between its slot and *c* the order is free.
+outstanding access on that bank. An accepted register write takes effect in
+cycle 2 of the packet's slot. It is therefore in force for everything that
+starts after its response, and for work between its slot and its response
+the order is free.
 
 * SLOT_SHADOW changes only the shadow table.
 * An accepted SLOT_COMMIT makes the shadow the active table from the first
-  cycle with counter 0 after the commit's response. A shadow write between
-  the commit and that wrap is refused, so the checked table is the one
-  applied.
+  cycle with counter 0 at or after cycle 5 of the commit's slot. A shadow
+  write between the commit and that cycle is refused, so the checked table is
+  the one applied.
 * WAY_MASK applies to victims chosen by lookups in slots that start after the
   response. Lines already held outside the new mask stay and still hit.
 * BUDGET[r] is loaded into the budget counter of *r* at the next reload.
@@ -455,15 +496,18 @@ Scheduler and budgets
 Each bank offers the scheduler two 8-bit vectors: the requesters with a miss
 that may be granted (see `Cache`_) and the requesters with a dirty victim
 waiting for its writeback. A writeback belongs to the requester whose miss
-evicted the line.
+evicted the line. The offers reach the scheduler through a register, so it
+sees each bank's offers one cycle after the bank shows them.
 
 In each cycle the scheduler makes at most one grant:
 
-#. It makes none while mem_abort (the memory domain in reset) is high, while
-   the flits of a writeback grant are still being written, or while the
-   core-to-mem FIFO has fewer than 5 free entries. It makes none to a bank in
-   the two cycles after a grant to that bank, because the bank's offers are
-   registered and still show the entry just taken.
+#. It makes none while the memory side is not running (a memory reset and
+   the FIFO handshake after it), in the 4 cycles after a writeback grant
+   while its five flits are written, or while the core-to-mem FIFO, counting
+   the flits already granted, would have fewer than 11 free entries (this
+   check is registered). It makes none to a bank in the 4 cycles after a
+   grant to that bank, because the grant and the bank's offers are
+   registered on their way and the offers still show the entry just taken.
 #. A writeback offer is always eligible. A miss offer is eligible while its
    requester has budget left.
 #. It takes the first bank with an eligible offer, starting at the bank after
@@ -477,17 +521,19 @@ In each cycle the scheduler makes at most one grant:
 
 A miss grant writes one flit (the AR command) into the core-to-mem FIFO, and
 a writeback grant five (the AW command and four W data beats) on consecutive
-cycles. The scheduler is busy for at most 1 cycle with a miss grant and 6
-cycles with a writeback grant.
+cycles. A grant therefore holds the scheduler for 1 cycle (miss) or 5 cycles
+(writeback), and its bank for 5 cycles.
 
 Every budget counter is loaded with BUDGET[r] at the same time, once every
-BUDGET_PERIOD cycles, counted from the release of the core reset. An exhausted
-budget holds back only its own requester's misses. A writeback is never held
+BUDGET_PERIOD cycles. The first reload comes 256 cycles after the core reset
+ends, and a grant in the reload cycle is charged to the new period. An exhausted budget holds back only its own
+requester's misses. A writeback is never held
 by a budget, because its victim buffer would otherwise block the misses of
 every requester in that bank.
 
 The per-bank pointers are needed for the bound below. A bank offers misses
-only while it has a free fill entry, so with one pointer shared by all banks
+only while it has a free fill entry and a free victim buffer, so with one
+pointer shared by all banks
 the grants on other banks could move it past a waiting requester each time
 its bank is full, and that requester could wait without limit.
 
@@ -524,21 +570,21 @@ Miss latency bound
 ==================
 
 The miss bound of requester *r* on bank *b* is the longest time from cycle 0
-of the slot that pops the miss to its rsp_valid, with every other requester
-at its worst. It holds for any traffic of the others, and uses only the
-table, FILL_LINES, the budget settings of *r* and the worst-case figures of
-the DRAM controller.
+of the slot whose lookup accepts the miss to its rsp_valid, with every other
+requester at its worst. It uses only the table, FILL_LINES, the budget
+settings of *r* and the worst-case figures of the DRAM controller.
 
 The derivation rests on three facts. First, a bank's miss offers rise and
 fall together for all requesters, because they depend only on the bank's
 free fill entries and victim buffers, so the per-bank miss pointer can't pass
 a waiting requester. Each other requester is therefore granted a miss on *b*
 at most once before *r*, and *r* is among the first 8 grants on *b*. Second,
-each grant takes a fill entry and a victim buffer, which FILL_LINES pairs
-serve, so *r* is granted within ceil(8 / FILL_LINES) rounds, each the longest
-time a pair is held plus the bank turns of its grants. Third, a bank with an
-eligible offer waits at most for the grant in progress and one grant of each
-other bank, 4 x 6 cycles.
+each grant needs a free fill entry and a free victim buffer, which FILL_LINES
+pairs serve, so *r* is granted within ceil(8 / FILL_LINES) rounds, each the
+longest time a pair is held plus the bank turns of its grants. Third, a bank
+with an eligible offer waits at most for the grant in progress and one grant
+of each other bank, and each of these holds the scheduler or the bank for at
+most 5 cycles.
 
 .. list-table:: Terms of the bound (core_clk cycles unless noted)
    :header-rows: 1
@@ -551,7 +597,8 @@ other bank, 4 x 6 cycles.
      - FILL_LINES
      - 2
    * - S(r,b)
-     - longest distance between consecutive slots of *r* on *b*
+     - longest time from a slot of *r* on *b* to the next slot of *r* on *b*
+       that starts at least 4 cycles later
      - 8 (default table)
    * - S
      - largest S over all requesters and banks
@@ -572,63 +619,110 @@ other bank, 4 x 6 cycles.
      - flits ahead of a grant's first flit in the FIFO, 24F - 1
      - 47
    * - V
-     - wait for a bank's turn at the scheduler, 4 x 6
-     - 24
+     - wait for a bank's turn at the scheduler, 4 x 5
+     - 20
    * - T_R
      - grant to the last R beat at the bank,
-       8 + ceil(k (4 + (Q + 1) a + d_R))
-     - 67 + 1.125 d_R
+       10 + ceil(k (4 + (Q + 1) a + d_R))
+     - 69 + 1.125 d_R
    * - T_B
      - writeback grant to the B response at the bank,
-       12 + ceil(k (4 + (Q + 5) a + d_B))
-     - 75 + 1.125 d_B
+       14 + ceil(k (4 + (Q + 5) a + d_B))
+     - 77 + 1.125 d_B
    * - H_F
-     - fill entry held, T_R + 2S + 8
-     - 91 + 1.125 d_R
+     - fill entry held, T_R + 2S + 9
+     - 94 + 1.125 d_R
    * - H_V
-     - victim buffer held, T_R + S + 8 + F V + T_B + 2
-     - 208 + 1.125 (d_R + d_B)
+     - victim buffer held, T_R + S + 7 + F V + T_B + 2
+     - 203 + 1.125 (d_R + d_B)
    * - R
      - one round, max(H_F, H_V) + 2 F V
-     - 304 + 1.125 (d_R + d_B)
+     - 283 + 1.125 (d_R + d_B)
 
-The bound is then
+T_R counts 5 cycles from the grant decision to the flit in the FIFO (the
+grant register, the bank's grant register, the bank's flit register and the
+top's landing register). H_F ends when the bank's offer reaches the
+scheduler, 8 cycles after the start of the refill slot, and H_V counts 6
+cycles from the start of the victim-read slot to the writeback offer at the
+scheduler. The bound is then
 
-   L(r,b) = 5 + ceil(8 / F) x R + T_R + 2 S(r,b) + 9
+   L(r,b) = 6 + ceil(8 / F) x R + T_R + 2 S(r,b) + 9
 
-where 5 cycles take the miss from its slot to the scheduler, T_R brings the
+where 6 cycles take the miss from its slot to the scheduler, T_R brings the
 line of *r*, and the victim read, refill write and response take the last
 2 S(r,b) + 9 cycles. For FILL_LINES = 2 and the default table at 900 MHz:
 
-   L = 678 + 5 T_R + 4 T_B = 1,313 + 5.625 d_R + 4.5 d_B core_clk cycles
-   (about 1.46 us plus the DRAM controller's own latency)
+   L = 579 + 5 T_R + 4 T_B = 1,232 + 5.625 d_R + 4.5 d_B core_clk cycles
+   (about 1.37 us plus the DRAM controller's own latency)
 
 with an AXI subordinate that is always ready (a = 1). Every requester has the
 same bound, because every requester has the same slots. Other values, for
-example FILL_LINES = 1 (1,494 + ...), an uneven table or a slower subordinate,
-come from ``miss_bound`` in the reference model. The bound does not fall
+example FILL_LINES = 1 (1,425 + ...), an uneven table or a slower subordinate,
+come from ``miss_bound`` in the reference model
+(``python3 model/ordesa_llc.py --bound F d_R d_B``). The bound does not fall
 steadily with FILL_LINES, because more fill entries also let more flits queue
 ahead in the FIFO.
 
 The bound holds while *r* has budget left. A miss that finds the budget of
 *r* spent waits for the next reload, at most BUDGET_PERIOD cycles (256 after
-reset) more. A miss that meets another requester's fill or writeback of the
-same line first waits for that work, as given under `Requests that meet`_.
+reset) more. An access that meets another requester's miss, victim or
+writeback of the same line first waits for that work, as given under
+`Requests that meet`_, and the bound starts at its accepted lookup. The same
+holds for a miss that finds no victim. With way masks that do not overlap
+(the reset values), no other miss can take a way of *r*, but a write hit of
+another requester to a line held in a way of *r* keeps that way from being a
+victim until its write-back, so the bound of *r* then also depends on that
+requester's writes.
 The bound at 870 MHz uses k = 1.0875 and is a little lower in cycles.
 
 ECC and errors
 ==============
 
-Each 64-bit data word has eight check bits of a (72,64) SEC-DED code, held in
-the line's check row. Each tag has a parity bit. A single-bit error in a word
-is corrected on every read and the response is good. A double-bit error gives
+Each 64-bit data word has eight check bits of a Hsiao (72,64) SEC-DED code.
+Byte *w* of the line's 64-bit check row, bits [8w+7:8w], holds the check
+byte of word *w*. Each tag has a parity bit. A single-bit error in a word is
+corrected on every read and the response is good, but the stored word keeps
+its error, because reads do not write back. A double-bit error gives
 rsp_error with rsp_data 0. A write into a word with a double error is refused
 with rsp_error and leaves the word as it was, and a merge copies the check
 bytes of the words it does not write, so their state is kept.
 
-The code's check-bit equations, and their order in the check row, are these:
+Data bit *i* has an 8-bit column in the check matrix. Columns 0 to 55 are the
+56 bytes of weight 3 in increasing order (07, 0B, 0D, 0E, 13 and so on), and
+columns 56 to 63 are the eight lowest bytes of weight 5 (1F, 2F, 37, 3B, 3D,
+3E, 4F, 57). Check bit *j* is the XOR of the data bits whose column has
+bit *j* set, which gives these masks over data bits [63:0]:
 
-.. FILL: give the SEC-DED code used by the bank (check-bit equations or H-matrix, and the bit order in the check row).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Check bit
+     - Data mask
+     - Check bit
+     - Data mask
+   * - 0
+     - 64'hDF04_2258_44B1_2CB7
+     - 4
+     - 64'hBD42_1E04_3C0F_03F0
+   * - 1
+     - 64'hEF08_44A8_8952_555B
+     - 5
+     - 64'h3E83_E007_C00F_FC00
+   * - 2
+     - 64'hF710_8931_1264_9A6D
+     - 6
+     - 64'hC0FC_0007_FFF0_0000
+   * - 3
+     - 64'h7B21_11C2_2388_E38E
+     - 7
+     - 64'h00FF_FFF8_0000_0000
+
+On a read, the syndrome is the recomputed check byte XOR the stored one. A
+zero syndrome is a good word. A syndrome equal to a data column flips that
+data bit. A syndrome of weight 1 is an error in the check byte, and the data
+is good. Every other syndrome is uncorrectable and is treated as a double
+error.
 
 The ECC_INJECT register lets a safety self-test plant errors in the banks
 named by its bank mask. While a data bit of the mode is set, every data word
@@ -645,7 +739,7 @@ writes, and clears it.
    * - Event
      - Outcome
    * - read of a word with a single error
-     - corrected data, rsp_error 0
+     - corrected data, rsp_error 0, the stored error stays
    * - read of a word with a double error
      - rsp_error 1, rsp_data 0, line kept
    * - write into a word with a single error
@@ -657,20 +751,41 @@ writes, and clears it.
        lost), the access is not performed
    * - refill with an error beat
      - not installed, rsp_error 1
+   * - writeback of a line with single errors
+     - each word written to memory corrected
+   * - writeback of a line with a double error
+     - the word written to memory as stored, with no report, so a later
+       refill reads the stored bits as good data
    * - writeback with a B error
      - line lost, no response reports it
    * - memory domain reset with a miss outstanding
      - rsp_error 1 (see `Reset of one domain`_)
 
-.. FILL: confirm how a victim word with a double error is written back (this document assumes the stored bits, unreported).
-
 Requests that meet
 ==================
 
 Accesses to one bank take effect in the order of their slots. A write hit
-takes effect in its popping slot, when it is merged into the pending-write
-entries, and a miss in its refill slot. Lookups read through the
-pending-write entries, so write-back order never shows.
+takes effect in its lookup, when it is merged into its own pending-write
+entry and into every other pending-write entry of the same line, and a miss
+in its refill slot. Every lookup reads through the pending-write entries of
+its line, so write-back order never shows. A refill's tag write also updates
+the copy of the other way's tag that every other miss in the same tag word
+holds, including a miss whose lookup is one cycle behind, so a refill never
+puts back a stale tag.
+
+Some accesses must wait for another requester's work on the same line. Such
+an access keeps its place in the request register, gives no response and
+changes nothing. Its whole lookup is repeated in each usable slot of its
+requester on the bank, where it can hit, miss or wait again. An access waits
+while any of these holds:
+
+* another requester's miss of the same line is outstanding, from that miss's
+  lookup to its response,
+* another requester's miss holds the line as its dirty victim and has not
+  yet read it into a victim buffer,
+* a victim buffer holds the line, from the victim read to the writeback's B
+  response,
+* it misses and no way qualifies as its victim (see `Cache`_).
 
 .. list-table::
    :header-rows: 1
@@ -688,17 +803,21 @@ pending-write entries, so write-back order never shows.
    * - two writes to one word
      - bytes merged, the later slot's bytes win where both write
    * - a miss on a line that is being written back
-     - waits until the writeback's B response, then is offered as a miss,
+     - waits until the writeback's B response, then misses and is offered,
        and the refill reads the written data
    * - an access to a line chosen as another miss's victim
-     - hits until that miss's victim read, and from then on is a miss that
-       waits for the line's writeback when the line was dirty
-   * - a miss on a line that is being filled for another requester
-     - waits until that refill is written, then is looked up again in its
-       next slot on the bank, where it hits
+     - misses from that miss's lookup on. A clean line is fetched again at
+       once. A dirty line is waited for until it has been read into a victim
+       buffer, written back and its B response received, and is then fetched
+       again
+   * - an access to a line that is being filled for another requester
+     - waits until that miss is answered, then hits in its next usable slot,
+       or misses anew when the refill failed
    * - two misses in one set whose way masks overlap
-     - never take the same way, because a way with a pending fill is not a
+     - never take the same way, because another miss's victim is not a
        victim
+   * - a miss whose only ways hold pending writes
+     - waits until those writes are written back
    * - a configuration change in mid-traffic
      - takes effect as given under `Configuration registers`_, and the order
        against work between the packet's slot and its response is free
@@ -706,8 +825,6 @@ pending-write entries, so write-back order never shows.
      - any order, told apart by the tag
    * - accesses of one requester to one bank
      - in request order
-
-.. FILL: confirm the bank's retry rule for a miss that waited for another requester's fill (looked up again in the next slot).
 
 Reset of one domain
 ===================
@@ -728,11 +845,22 @@ cycle after req_ready rises is served normally (it misses).
 
 **Memory reset alone.** All AXI VALID outputs fall in the cycle mem_rst_n
 falls. Inside, while the memory domain is in reset, each bank answers every
-granted miss with rsp_error in its requester's next slot on that bank and
-frees its fill entry, frees every victim buffer waiting for a B response (its
-line is lost, and a later read returns what the memory holds), and the
-scheduler makes no grant. Misses not yet granted keep waiting, hits and
-write hits go on, and the ports keep accepting requests. The DRAM controller
+granted miss whose last R beat has not arrived with rsp_error in its
+requester's next usable slot on that bank, frees its fill entry and puts its
+dirty victim back. It frees every victim buffer waiting for a B response
+(that line is lost, and a later read returns what the memory holds). A miss
+whose last beat arrived before the reset completes normally, and a dirty
+victim not yet granted is written back after the reset. Flits written into
+the core-to-mem FIFO during the reset are dropped, and the scheduler makes no
+grant. Misses not yet granted keep waiting, hits and write hits go on, and
+the ports keep accepting requests.
+
+The memory side stops the scheduler and the refill delivery within about 3
+core_clk cycles of mem_rst_n falling, and the banks see the reset 2 cycles
+later and for at least 16 cycles. The memory domain runs again only after
+every bank has answered its granted misses and freed its victim buffers, and
+the FIFO handshake has emptied both FIFOs, so no late R beat can reach a
+reused fill entry. The DRAM controller
 shares mem_rst_n, so transactions that are abandoned there are legal.
 
 Figures the testbench measures
@@ -755,5 +883,5 @@ Figures the testbench measures
      - cycle 8 of the second slot (16 cycles with the default table)
      - random and collisions runs
    * - miss bound, FILL_LINES = 2, default table
-     - 1,313 + 5.625 d_R + 4.5 d_B cycles
+     - 1,232 + 5.625 d_R + 4.5 d_B cycles
      - miss_backpressure run

@@ -18,8 +18,9 @@ Applications Supporting Analyzability", section "General MERASA multicore".
 
 This plan is the specification of the implementation: its levels, clocks,
 floorplan and budgets. What you see at the ports and registers, with every
-timing and ordering rule, is in doc/interface.rst. Sizes marked as estimates
-rest on cell counts before synthesis or on SRAM views that are typical only.
+timing and ordering rule, is in doc/interface.rst. Figures marked as
+estimates rest on SRAM views that are typical only, or on counts made before
+synthesis.
 
 Levels
 ======
@@ -30,21 +31,22 @@ Levels
 
    * - Level
      - Module and instances
-     - Cells (estimate)
+     - Cells (synthesized)
      - SRAMs
      - Layers
    * - top
      - ordesa_llc
-     - 17,000
+     - 17,313
      - 8 fakeregfile_64x64, 4 fakeregfile_128x64
      - M1 to M7
    * - bank partition
      - llc_bank, as u_bank0 to u_bank3
-     - 23,000 each
+     - 23,912 each
      - 4 fakeram_256x128, 1 fakeram_256x64, 4 fakeram_32x46
      - M1 to M6
 
-That is 109,000 cells and 48 SRAMs. The bank is a hardened block, placed
+That is 112,961 cells and 48 SRAMs, against about 109,000 planned. The top's
+count is taken with the bank as a black box. The bank is a hardened block, placed
 four times. Its RTL stays in the top's design description, and the top reads
 the LEF, Liberty and GDS of the bank's own run. The sign-off configurations
 are signoff/ordesa_llc.toml and signoff/llc_bank.toml, each including its
@@ -103,9 +105,10 @@ Top (ordesa_llc):
 * Request crossbar 8x4 and response crossbar 4x8, selected by the registered
   grants and by the same grants delayed by the bank latency.
 * Configuration block on port 0.
-* Memory request scheduler with eight budget counters, a bank pointer, and a
-  writeback pointer and a miss pointer for each bank, placed beside the
-  core-to-mem FIFO.
+* Memory request scheduler with a register that lands the banks' offers,
+  eight budget counters, a bank pointer, a writeback pointer and a miss
+  pointer for each bank, and a history of the last four grants, placed with
+  the core side of the FIFOs in the south strip.
 * Two two-clock FIFOs, each a pair of fakeregfile_128x64 side by side (128
   bits by 128 entries), with Gray-coded pointers through synchronizers.
   R and B IDs and responses travel in a small flop FIFO beside the
@@ -124,7 +127,8 @@ Bank (llc_bank):
   and requester (8 x 32 x 3 flops).
 * One request register and one pending-write entry (merged 128-bit data row,
   64-bit check row and its place) per requester.
-* FILL_LINES fill entries and FILL_LINES victim buffers.
+* FILL_LINES fill entries and FILL_LINES victim buffers, with FILL_LINES = 2
+  (see `Set from the first synthesis and global route`_).
 
 Bank boundary
 =============
@@ -133,7 +137,9 @@ The bank samples the slot and request at edge E, which is the slot start
 plus 2. Its outcome report is loaded at E+2 and its response at E+4. The top
 lands the response at E+5 and loads the port register at E+6, the slot start
 plus 8. Every bank input goes to a flop or an SRAM pin through at most one
-gate, and every output comes from a flop.
+gate, and every output comes from a flop. That includes core_rst_n, which
+the bank registers at its boundary, so a bank enters and leaves reset one
+cycle after its core_rst_n port.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +289,13 @@ the slot bound. Long paths are cut elsewhere.
    increment and the queue macro's read address pins. The registered next
    entry and the flags beside each queue control keep this loop local to its
    port, away from the table at the centre.
-#. Scheduler: budget check, eligible select and budget update over eight
-   counters and the 4 x 8 offer bits of each kind. It is placed beside the
-   core-to-mem FIFO in the south strip.
+#. Scheduler: budget check, eligible select, bank and requester pick, and
+   the budget and pointer update, over eight counters and the 4 x 8 landed
+   offer bits of each kind. The offers are landed in a register and the FIFO
+   room check is registered, so neither is in the loop. Because the landed
+   offers are a cycle late, a bank is not granted again in the 4 cycles after
+   a grant to it. The scheduler is placed beside the core-to-mem FIFO in the
+   south strip.
 #. Bank lookup: tag macro outputs, eight comparators with parity, way select
    and the data macros' address pins.
 
@@ -320,17 +330,16 @@ Bank outline
      - 9
      - 6,592.5
 
-The bank's cells come to about 4,000 um2 with scan (an estimate). They
-include about 7,000 flops: request registers 840, pending writes 1,640, fill
-buffer 1,220, victim buffers 1,200, valid and dirty 512, replacement 768 and
-pipeline 700. At 53% starting utilization (synthesized cells plus macros over
-the core area, as the project's own script measures it) the core needs
-(6,592.5 + 4,000) / 0.53 = 19,986 um2.
+Synthesis of the bank gives 23,912 cells, 8,084 of them flops, and about
+4,100 um2 of cells besides the SRAMs. At 53% starting utilization
+(synthesized cells plus macros over the core area, as the project's own
+script measures it) the core needs about 10,705 / 0.53 = 20,200 um2.
 
-The height is set by two stacked 84 um data macros with their halos, 175 um,
-so utilization sets only the width: 19,986 / 175 = 114.2 um, rounded up to
-115 um. The bank is therefore 115 x 175 um (20,125 um2, 52.6%), snapped to
-the 0.27 um row and 0.054 um site grid.
+The height is set by two stacked 84 um data macros with a 3.5 um channel
+above and below, 175.23 um on the 0.27 um rows, so utilization sets only the
+width. The core is 115.29 x 175.23 um (53.0%) on the 0.054 um site grid, and
+the die, with a 1.08 um margin on every edge, is 117.45 x 177.39 um. Placed,
+the bank is at 56.8%.
 
 Two data macros stand on each of the west and east edges, and the east pair
 is mirrored so that the pins of all four (left edge, M4) face the central
@@ -343,12 +352,14 @@ pins are M6 straps.
 Top outline
 -----------
 
-The top is an L inside a box of 365 x 520 um, with the southeast quarter
-(x > 182 um, y < 260 um) cut away for the DRAM controller. Three banks and
-two 10 um channels set the width, 3 x 115 + 2 x 10 = 365 um. The west column
-sets the height, 100 + 175 + 10 + 175 + 60 = 520 um, and the east column
-matches it with the notch, the strip, a bank and the band,
-260 + 25 + 175 + 60 = 520 um.
+The top is an L inside a box of 374.5 x 526.8 um, with the southeast quarter
+(x > 186.6 um, y < 262.2 um) cut away for the DRAM controller. Three bank
+dies, two 10 um channels and a 1.08 um margin on each side set the width,
+3 x 117.45 + 2 x 10 + 2 x 1.08 = 374.5 um. The west column sets the height:
+the 100 um south strip, u_bank3, a 10 um channel, u_bank0, the 60 um band and
+the margins, 526.8 um on the rows. The east column matches it with the
+notch, the 25 um strip under u_bank2, a bank and the band. Places below are
+rounded to 0.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -358,35 +369,36 @@ matches it with the notch, the strip, a bank and the band,
      - Place (um)
      - Contents
    * - north band
-     - full width, y 460 to 520
+     - full width, y 465.8 to 526.8
      - requester pins, the 8 queue macros (each under its port's pins),
        port logic, slot table and arbiter at the centre, both crossbars
    * - upper bank row
-     - y 285 to 460
-     - u_bank0, u_bank1, u_bank2 at x = 0, 125, 250, all R0
+     - y 288.4 to 465.8
+     - u_bank0, u_bank1, u_bank2 at x = 1.1, 128.5, 256.0, all R0
    * - lower bank
-     - x 0 to 115, y 100 to 275
+     - x 1.1 to 118.5, y 101.0 to 278.4
      - u_bank3, R0
    * - south strip
-     - x 0 to 182, y 0 to 100
-     - scheduler, both FIFO pairs, AXI manager, the mem_clk domain
+     - x 0 to 186.6, y 0 to 101.0
+     - both FIFO pairs, AXI manager, the mem_clk domain, and a placement
+       region at x 1.1 to 61.1, y 1.1 to 85.0 (under u_bank3's memory pins)
+       for the scheduler, its flit merge and the core side of the FIFOs
    * - strip beside the notch
-     - x 125 to 182, y 100 to 285
-     - u_bank1's memory side, going down to the south strip
+     - x 128.5 to 186.6, y 101.0 to 288.4
+     - u_bank1's and u_bank2's memory sides, going down to the south strip
    * - strip under u_bank2
-     - x 182 to 365, y 260 to 285
+     - x 186.6 to 374.5, y 262.2 to 288.4
      - u_bank2's memory side, AW and AR
 
-The box is 189,800 um2, the notch 47,580 um2 and the L 142,220 um2. The four
-banks take 80,500 um2, so the top owns 61,720 um2 (43%), because four equal
-partitions do not tile three quadrants. The top's 17,000 cells (about
-3,000 um2, an estimate) and 12 macros (3,000 um2) fill only 10% of that,
-so the top is sized by its wiring, not by its cells.
+The box is 197,300 um2, the notch 49,270 um2 and the L 148,030 um2. The four
+bank dies take 83,340 um2, so the top owns 64,690 um2 (44%), because four
+equal partitions do not tile three quadrants. The top's 17,313 cells and 12
+macros fill only a small part of that, so the top is sized by its wiring,
+not by its cells.
 
 Each micron added to the band or to the strip under u_bank2 adds two to the
-box's height, because the notch is half the height. The band's and the
-strip's heights are therefore settled at the first global route, before the
-outline is frozen.
+box's height, because the notch is half the height. Both heights were
+therefore settled at the first global route, below.
 
 Channels and strips
 -------------------
@@ -438,6 +450,38 @@ head registers and responses (4 x 110 and 4 x 70 nets) and by the buses of
 u_bank0 and u_bank3 with their configuration (about 520 nets). The strip
 under u_bank2 carries u_bank2's memory side (about 300 nets) and AW and AR
 (about 100), and W stays off it, on the notch's west edge.
+
+The first global route of the top, on the bank's placed abstract, settled
+these sizes. With the scheduler placed by wire length alone, at the mouth of
+the channel between u_bank0 and u_bank3, u_bank0's memory buses ran along
+that channel and the router reported 2,283 tracks of overflow, 2,257 of them
+in that channel. The placement region in the south strip under u_bank3's
+memory pins, and a placement blockage in the channel east of those pins,
+bring the overflow to 25 tracks. The record of these runs is
+runs/top_first_global_route.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Region
+     - Size (um)
+     - Result
+     - Decision
+   * - north band
+     - 60
+     - at most 33% of any layer, 24 tracks of overflow in spots at the
+       crossbars
+     - kept at 60 um
+   * - strip under u_bank2
+     - 25
+     - at most 18% of any layer
+     - kept at 25 um (18 um would also route, and is left to the DRAM
+       controller's outline)
+   * - channels between banks
+     - 10
+     - no overflow after the region and blockage
+     - kept at 10 um
 
 Pins
 ----
@@ -587,21 +631,17 @@ of a synchronizer.
    * - Chains
      - scan_in bits
      - Domain
-     - Flops per chain (estimate)
-   * - top, 4
-     - [3:0]
-     - core_clk
-     - about 850
-   * - top, 1
-     - [4]
-     - mem_clk
-     - about 500
+     - Flops
+   * - top, 5
+     - [3:0] and [4]
+     - core_clk, and mem_clk on [4]
+     - 4,893 in all
    * - each bank, 4
      - [8:5], [12:9], [16:13], [20:17]
      - core_clk
-     - about 1,750
+     - about 1,980 each
 
-The longest chain shifts in about 17.5 us at 100 MHz.
+The longest chain, in a bank, shifts in about 20 us at 100 MHz.
 
 Verification
 ============
@@ -612,9 +652,78 @@ The specification (this plan and doc/interface.rst) and the reference model
 of the miss bound. Two Murphi models check the protocols before the bank's
 RTL is written: the messages between bank, scheduler and AXI, and the bank
 pipeline cycle by cycle, at two requesters, two lines of one set and the
-smallest fill buffer. Each counterexample becomes a testbench case.
+smallest fill buffer. Each counterexample becomes a testbench case in
+tests/cases. These cases are written as descriptions with their expected
+outcome, and are not yet run by the testbench.
 
-.. FILL: add what the Murphi models cover and leave out, from their findings, once they are in.
+``make model`` runs both models outside CI (the checker needs the Debian
+package rumur, and its C is compiled with -O2 -mcx16). Each checker has a
+limit of 300 s, and a time-out, an error, a deadlock or a missing verdict
+fails the target. The whole target takes about 2 minutes with generation and
+compilation, at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - model/bank_messages.m
+     - 516,630
+     - 2,090,298
+     - 11 s
+   * - model/bank_pipeline.m
+     - 2,693,756
+     - 7,945,148
+     - 76 s
+
+The message model covers the bank, the memory request scheduler and the AXI
+side: miss offers and grants, AR and R beats with error responses, writeback
+offers and grants, AW and W, B responses, and the abort on a memory reset. A
+message that a state does not expect is an error. The pipeline model covers
+the bank pipeline cycle by cycle, with its tag word, valid and dirty flops,
+request registers, pending-write entries, fill entry, victim buffer and
+replacement pointers. Both check that a line is held at most once among the
+ways, fill buffer and victim buffers, that dirty data is lost only through a
+memory reset or a B error, that a read returns the last write to its word in
+the bank's lookup order, that a tag word never loses the other way's tag,
+that a requester's accesses to a bank complete in order, and that every
+access can still be answered when slots, scheduler and AXI are fair.
+
+The rules they established are in doc/interface.rst (Cache, Requests that
+meet, Scheduler and budgets, Reset of one domain): the victim invalidated at
+the miss's own lookup, the accesses that wait and repeat their lookup, the
+4-cycle spacing of a requester's work, the refill's update of waiting tag
+copies in the same cycle, the restored dirty victim of a failed miss, the
+scheduler's pause after a grant to a bank, and the memory reset that ends
+only after the banks have answered their granted misses. Each check was seen
+to fail with the rule that it covers taken out of the model.
+
+What the models leave out:
+
+* Both use two requesters, one set with two ways in one tag word, two lines,
+  one fill entry and one victim buffer, and two-word lines whose values
+  follow a data-independence argument (one marked write per run). So
+  FILL_LINES above 1, ID routing and R interleaving across IDs are not
+  covered.
+* The message model has one read and one write outstanding on AXI, one
+  grant in flight, no budgets and no round robin, no core reset, and a
+  memory reset as a single event (the synchronizers and the FIFO handshake
+  are abstracted). It offers a miss with a victim buffer free only for a
+  dirty victim, a weaker rule than the RTL's, so its states include the
+  RTL's.
+* A three-line variant of the message model is needed to show a miss
+  granted without an offer after a write hit made a clean victim dirty. It
+  takes over 20 million states and is not run by ``make model``.
+* The pipeline model has no error responses or resets. It treats grants,
+  fills and write responses as single events between cycles, and lets any
+  requester use any cycle as a slot.
+* Neither covers ECC, tag parity, byte strobes, configuration changes or
+  time bounds. The liveness check says that every access can still finish,
+  not how soon. These are covered by the testbench runs and by the miss
+  bound in doc/interface.rst.
 
 The self-checking testbench is written from the specification, and tests the
 bank where it stands. Its runs are workload, random, miss_backpressure,
@@ -622,15 +731,55 @@ collisions, config_midtraffic, ecc_inject, core_reset and mem_reset. The
 locked goals are a read-hit latency of at most 10 cycles and at least 3,900
 bank accesses per 1,000 cycles.
 
-Set after the first synthesis
-=============================
+Set from the first synthesis and global route
+=============================================
 
-These are set from the first synthesis and the first global route, and this
-plan is updated with them:
+FILL_LINES is 2. The requirements let it take 1 to 4 and ask for the value
+that brings the bank nearest 23,000 cells. Synthesis of the bank at the slow
+corner against 1.111 ns gives these counts:
 
-* FILL_LINES, within 1 to 4, to bring the bank nearest 23,000 cells (2 until
-  then). When you change it, run ``python3 model/ordesa_llc.py --bound F 0 0``
-  and carry the new bound into doc/interface.rst.
-* The bank outline from 53%, with the measured cell area.
-* The heights of the band and of the strips, from the first global route.
-* The chain lengths.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - FILL_LINES
+     - Cells
+     - Distance from 23,000
+   * - 1
+     - 21,354
+     - 1,646 under
+   * - 2
+     - 23,912
+     - 912 over
+
+The miss bound in doc/interface.rst uses FILL_LINES = 2. When you change it,
+run ``python3 model/ordesa_llc.py --bound F 0 0`` and carry the new bound
+into doc/interface.rst.
+
+The bank outline follows from the synthesized area (see `Bank outline`_),
+and the band's and strips' sizes from the first global route (see
+`Channels and strips`_). These are the placed results so far. The timing
+figures rest on the typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bank
+     - Top
+   * - core or die (um)
+     - core 115.29 x 175.23, die 117.45 x 177.39
+     - box 374.5 x 526.8, L-shaped
+   * - utilization, start and placed
+     - 53.0% and 56.8%
+     - not applicable
+   * - scan chains
+     - 4 of about 1,980 flops
+     - 5, with 4,893 flops
+   * - placed setup WNS at 1.111 ns, ideal clocks (estimate)
+     - about +60 ps
+     - -22 ps after setup repair
+
+Clock trees, detailed routing, the routed bank's views and the 900 MHz ECO
+have not been run yet.

@@ -25,6 +25,8 @@ INJECT_SINGLE = 1
 INJECT_DOUBLE = 2
 INJECT_PARITY = 4
 
+WORK_SPACING = 4
+
 
 def decode(address):
     word = (address >> 3) & 7
@@ -67,12 +69,14 @@ class SlotTable:
     def slots(self, requester, bank):
         return [e for e in range(ENTRIES) if self.entries[e][bank] == requester]
 
+    # A slot carries work only if the requester's previous work on the bank
+    # started at least WORK_SPACING cycles earlier, so closer slots are skipped.
     def gap(self, requester, bank):
         slots = self.slots(requester, bank)
         if not slots:
             return None
-        following = slots[1:] + [slots[0] + ENTRIES]
-        return max(b - a for a, b in zip(slots, following))
+        usable = slots + [s + ENTRIES for s in slots] + [s + 2 * ENTRIES for s in slots]
+        return max(min(b for b in usable if b >= a + WORK_SPACING) - a for a in slots)
 
     def largest_gap(self):
         return max(self.gap(r, b) for r in range(REQUESTERS) for b in range(BANKS))
@@ -360,9 +364,9 @@ class Scheduler:
 # Miss bound
 
 PIPELINE = {
-    "offer": 5, "grant_to_fifo": 3, "to_mem_crossing": 4, "to_core_crossing": 4,
-    "beat_before_slot": 1, "refill_to_free": 7, "victim_to_offer": 7,
-    "writeback_busy": 6, "response": 8,
+    "offer": 6, "grant_to_fifo": 5, "to_mem_crossing": 4, "to_core_crossing": 4,
+    "beat_before_slot": 1, "refill_to_free": 8, "victim_to_offer": 6,
+    "writeback_busy": 5, "response": 8,
 }
 
 
@@ -443,7 +447,7 @@ def check_commit(llc):
     assert config.active.entries[4] == [4, 6, 0, 2]
     config.wrap()
     assert config.active.entries[4] == [6, 0, 2, 4] and config.active.covers_all()
-    assert config.active.gap(4, 0) == 16 and config.active.gap(6, 0) == 8
+    assert config.active.gap(4, 0) == 16 and config.active.gap(6, 0) == 10
     assert not llc.request(0, True, 0xFFFF_0000 + 8 * 6, entry)[0]
 
 
@@ -581,18 +585,25 @@ def check_miss_bound(llc):
     table = SlotTable.default()
     base = miss_bound(table, fill_lines=2)
     assert base["flits_ahead"] == 47 and base["rounds"] == 4
-    assert base["worst"] == 1313, base["worst"]
-    assert all(v == 1313 for v in base["bounds"].values())
+    assert base["worst"] == 1232, base["worst"]
+    assert all(v == 1232 for v in base["bounds"].values())
     slow = miss_bound(table, fill_lines=2, read_latency=40, write_latency=40)
     assert slow["worst"] - base["worst"] == 5 * 45 + 4 * 45
     widths = [miss_bound(table, fill_lines=f)["worst"] for f in (1, 2, 3, 4)]
-    assert widths == [1494, 1313, 1414, 1263], widths
+    assert widths == [1425, 1232, 1318, 1176], widths
     uneven = Config()
     uneven.write(8 * 4, encode_entry([6, 0, 2, 4]))
     uneven.write(SLOT_COMMIT, 0)
     uneven.wrap()
     other = miss_bound(uneven.active, fill_lines=2)
     assert other["bounds"][(4, 0)] - other["bounds"][(5, 0)] == 16
+    close = Config()
+    close.write(8 * 3, encode_entry([0, 5, 7, 1]))
+    close.write(8 * 8, encode_entry([1, 2, 4, 6]))
+    close.write(SLOT_COMMIT, 0)
+    close.wrap()
+    assert close.active.slots(0, 0) == [0, 3]
+    assert close.active.gap(0, 0) == 16, "a slot 3 cycles after work is idle"
 
 
 TESTS = [
