@@ -71,14 +71,23 @@ $(BANK_RESULTS)/pdn.odb: $(BANK_RESULTS)/floorplan.odb flow/llc_bank/pdn.tcl
 $(BANK_RESULTS)/place.odb: $(BANK_RESULTS)/pdn.odb flow/llc_bank/place.tcl
 	$(call bank_stage,place)
 
-# Abstract of the placed bank for the top: LEF and the slow timing view
-# The top places and times on these until the routed bank's views replace them.
-abstract-llc_bank: $(BANK_RESULTS)/llc_bank.lef
+# Abstract of the placed bank for the top: LEF and a timing view per corner
+# The top places and times on these until the routed bank's views replace
+# them. Each corner's view is written in a session of its own.
+BANK_VIEWS := $(BANK_RESULTS)/llc_bank.lef $(foreach corner,slow typical fast,$(BANK_RESULTS)/llc_bank_$(corner).lib)
 
-$(BANK_RESULTS)/llc_bank.lef $(BANK_RESULTS)/llc_bank_slow.lib &: $(BANK_RESULTS)/place.odb flow/llc_bank/abstract.tcl
+abstract-llc_bank: $(BANK_VIEWS)
+
+$(BANK_VIEWS) &: $(BANK_RESULTS)/place.odb flow/llc_bank/abstract.tcl
 	@echo "Writing the llc_bank abstract from placement"
-	ABSTRACT_STAGE=place ABSTRACT_NAME=slow FLOW_CORNER=SS $(BANK_ENV) $(PNR_RUN) flow/llc_bank/abstract.tcl \
-	  > $(BANK_RESULTS)/abstract_slow.log 2>&1 || { tail -40 $(BANK_RESULTS)/abstract_slow.log; exit 1; }
+	$(call bank_view,slow,SS)
+	$(call bank_view,typical,TT)
+	$(call bank_view,fast,FF)
+
+define bank_view
+	ABSTRACT_STAGE=place ABSTRACT_NAME=$(1) FLOW_CORNER=$(2) $(BANK_ENV) $(PNR_RUN) flow/llc_bank/abstract.tcl \
+	  > $(BANK_RESULTS)/abstract_$(1).log 2>&1 || { tail -40 $(BANK_RESULTS)/abstract_$(1).log; exit 1; }
+endef
 
 # Run the bank through global placement and its checks, then prove the netlist
 ci-llc_bank: place-llc_bank eq-llc_bank

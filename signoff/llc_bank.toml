@@ -1,0 +1,60 @@
+# Bank partition sign-off
+include = "signoff/llc_bank.limits.toml"
+design = "designs/llc_bank.json"
+
+[files]
+synth = "build/synth/llc_bank/llc_bank.v"
+def = "build/flow/llc_bank/final.def"
+gds = "build/flow/llc_bank/final.gds"
+
+# Port budgets of the partition: 65% of the period outside, 35% inside
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llc_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llc_bank.shift.sdc"]
+
+# SRAMs, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+# Top-level register files, for the bench that tests the bank where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
