@@ -19,7 +19,7 @@ CI_DIR := build/ci
 
 # Checks run on every landing
 ci: lock docs reference-model function ci-llc_bank early targets
-	@echo "ci: all checks passed"
+	@echo "ci: 7 passed, 0 failed"
 
 lock:
 	signoff lock
