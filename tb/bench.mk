@@ -1,0 +1,56 @@
+# Testbench build and runs
+
+BENCH_DIR     := build/bench
+BENCH_TOP     := ordesa_llc_tb
+# Runs as test:seed
+BENCH_RUNS    := workload:1 random:1 random:2 miss_backpressure:1 miss_backpressure:2 collisions:1 \
+                 config_midtraffic:1 ecc_inject:1 core_reset:1 core_reset:2 mem_reset:1 mem_reset:2
+BENCH_PERIOD  := 1.149
+BENCH_SEED    := 1
+
+BENCH_RTL_PKG := $(wildcard rtl/common/*_pkg.sv rtl/bank/*_pkg.sv rtl/top/*_pkg.sv)
+BENCH_RTL     := $(BENCH_RTL_PKG) \
+                 $(filter-out $(BENCH_RTL_PKG),$(wildcard rtl/common/*.sv rtl/bank/*.sv rtl/top/*.sv)) \
+                 $(wildcard models/*.v)
+BENCH_TB      := tb/ordesa_llc_tb_pkg.sv tb/axi_dram_model.sv tb/ordesa_llc_tb.sv
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_TB)
+BENCH_BINARY  := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+VERILATOR       ?= verilator
+BENCH_VFLAGS    := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                   --top-module $(BENCH_TOP) --build-jobs 4 --threads 1 -O2
+
+.PHONY: bench bench-build bench-sim
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_SOURCES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# Run every test, print each verdict and fail if any run fails
+bench: $(BENCH_BINARY)
+	@failed=0; \
+	total_start=$$(date +%s.%N); \
+	for entry in $(BENCH_RUNS); do \
+	  test=$${entry%%:*}; seed=$${entry##*:}; run=$$test.$$seed; \
+	  start=$$(date +%s.%N); \
+	  ./$(BENCH_BINARY) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  figures=$$(grep '^FIGURE' $(BENCH_DIR)/$$run.log | tr '\n' ' '); \
+	  printf '%-20s %-5s %5.1f s  %s\n' $$run "$$( [ "$$verdict" = "BENCH PASS" ] && echo PASS || echo FAIL)" $$seconds "$$figures"; \
+	  if [ "$$verdict" != "BENCH PASS" ]; then failed=1; grep 'BENCH FAIL' $(BENCH_DIR)/$$run.log | head -1; fi; \
+	done; \
+	printf 'all runs: %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
+
+# One run in the four-state simulator; SIM_RUN comes from tools/tools.mk
+bench-sim: SIM_TOP = $(BENCH_TOP)
+bench-sim: SIM_FILES = $(BENCH_SOURCES)
+bench-sim: SIM_PLUSARGS = +test=workload +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)
+bench-sim:
+	@mkdir -p $(BENCH_DIR)
+	$(SIM_RUN) > $(BENCH_DIR)/sim.log 2>&1; status=$$?; tail -n 5 $(BENCH_DIR)/sim.log; \
+	  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_DIR)/sim.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/sim.log

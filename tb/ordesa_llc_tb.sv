@@ -1,0 +1,2255 @@
+// Ordesa-LLC top-level testbench
+
+`timescale 1ns/1ps
+
+module ordesa_llc_tb;
+  import ordesa_llc_tb_pkg::*;
+
+  localparam int REQUESTERS = 8;
+  localparam int BANKS = 4;
+  localparam int TAGS = 16;
+  localparam int HIT_BOUND = 10;
+  localparam int RESPONSE_CYCLE = 8;
+
+  // The model decides pops this many cycles late, so that it knows whether
+  // a read answered at slot + 8 was a hit before it reaches slot + 5.
+  localparam int MODEL_LAG = 4;
+
+  // Slot counter value in the first cycle req_ready is high after a core reset
+  localparam int SLOT_AT_READY = 0;
+
+  // FILL_LINES and the default table's slot distance, for the miss bound
+  localparam int FILL_LINES = 2;
+  localparam int SLOT_DISTANCE = 8;
+
+  // The shadow table takes effect at the first cycle with counter 0 after
+  // the commit's response, which is shown in cycle 8 of its slot
+  localparam int COMMIT_EFFECT = RESPONSE_CYCLE + 1;
+
+  localparam int EXPECT_OK = 0;
+  localparam int EXPECT_ERROR = 1;
+  localparam int EXPECT_EITHER = 2;
+
+  // Clocks and resets
+  real    core_period = 1.149;
+  real    mem_period = 1.25;
+  logic   core_clk = 0;
+  logic   mem_clk = 0;
+  logic   core_rst_n = 0;
+  logic   mem_rst_n = 0;
+  logic   scan_en = 0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  // Requester ports
+  logic [7:0]   req_valid = '0;
+  logic [7:0]   req_ready;
+  logic [7:0]   req_write = '0;
+  logic [255:0] req_addr = '0;
+  logic [511:0] req_wdata = '0;
+  logic [63:0]  req_wstrb = '0;
+  logic [31:0]  req_tag = '0;
+  logic [7:0]   rsp_valid;
+  logic [7:0]   rsp_error;
+  logic [511:0] rsp_data;
+  logic [31:0]  rsp_tag;
+
+  // AXI port
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [3:0]   axi_awid;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_arid;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [3:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  ordesa_llc dut (
+    .core_clk    (core_clk),
+    .mem_clk     (mem_clk),
+    .core_rst_n  (core_rst_n),
+    .mem_rst_n   (mem_rst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_write   (req_write),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .req_wstrb   (req_wstrb),
+    .req_tag     (req_tag),
+    .rsp_valid   (rsp_valid),
+    .rsp_error   (rsp_error),
+    .rsp_data    (rsp_data),
+    .rsp_tag     (rsp_tag),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast)
+  );
+
+  axi_dram_model dram (
+    .mem_clk     (mem_clk),
+    .mem_rst_n   (mem_rst_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast)
+  );
+
+  // Generate the clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    real mem_phase;
+    mem_phase = 0.37;
+    void'($value$plusargs("mem_phase_ns=%f", mem_phase));
+    #(mem_phase);
+    forever begin
+      #(mem_period / 2.0);
+      mem_clk = ~mem_clk;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Requests, tags and the scoreboard
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    bit        write;
+    bit [31:0] addr;
+    bit [63:0] wdata;
+    bit [7:0]  wstrb;
+    bit [3:0]  tag;
+    longint    not_before;
+    int        expect_error;
+    bit        config_packet;
+    bit        check_data;
+    bit        foreign_word;
+    bit [63:0] expect_data;
+    longint    accepted;
+    longint    model_pop;
+    longint    responded;
+    bit        response_error;
+    bit        potential_miss;
+    bit        expected_hit;
+    bit        bound_checked;
+    int        line_epoch;
+    int        fail_epoch;
+  } request_t;
+
+  request_t send_queue [REQUESTERS][$];
+  request_t inflight [REQUESTERS][TAGS];
+  bit       tag_busy [REQUESTERS][TAGS];
+  bit       inflight_live [REQUESTERS][TAGS];
+  bit       presenting [REQUESTERS];
+  int       live_count [REQUESTERS];
+
+  longint   cycle = 0;
+  int       workers = 0;
+  event     tick;
+  string    test_name = "workload";
+  bit       bench_failed = 0;
+
+  // Scoreboard: the value every requester must read, by word index
+  logic [63:0] expected_word [bit [28:0]];
+  bit          unknown_word [bit [28:0]];
+  int          fail_epoch_of [bit [28:0]];
+  logic [63:0] word_history [bit [28:0]][$];
+
+  // Statistics
+  int     max_hit_latency = 0;
+  int     max_miss_latency = 0;
+  int     hits_seen = 0;
+  int     responses_seen = 0;
+  int     error_responses = 0;
+  bit     window_open = 0;
+  int     window_responses = 0;
+  longint window_end = 0;
+
+  // Error responses accepted from requests accepted up to this cycle
+  longint errors_allowed_until = -1;
+  // Responses of requests dropped by a core reset accepted up to this cycle
+  longint dropped_grace_until = -1;
+  // Slot timing checks are skipped for pops up to this cycle
+  longint timing_relaxed_until = -1;
+
+  function automatic void fail(string message);
+    if (!bench_failed) begin
+      bench_failed = 1;
+      $display("[%0d] %s: %s", cycle, test_name, message);
+      $display("BENCH FAIL %s: %s", test_name, message);
+      $finish;
+    end
+  endfunction
+
+  // Record a timing miss and go on, so that one run shows every kind of miss
+  string first_timing_miss = "";
+  int    timing_misses = 0;
+
+  function automatic void timing_miss(string message);
+    timing_misses++;
+    if (timing_misses <= 5)
+      $display("[%0d] %s: %s", cycle, test_name, message);
+    if (first_timing_miss == "")
+      first_timing_miss = message;
+  endfunction
+
+  function automatic void progress(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic string access_kind(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic bit [28:0] word_index(bit [31:0] addr);
+    return addr[31:3];
+  endfunction
+
+  function automatic bit [25:0] line_of(bit [31:0] addr);
+    return addr[31:6];
+  endfunction
+
+  function automatic int bank_of(bit [31:0] addr);
+    return int'(addr[7:6]);
+  endfunction
+
+  function automatic bit [31:0] make_addr(bit [18:0] tag, int set, int bank, int word);
+    return {tag, 5'(set), 2'(bank), 3'(word), 3'b000};
+  endfunction
+
+  function automatic logic [63:0] scoreboard_word(bit [28:0] index);
+    if (expected_word.exists(index))
+      return expected_word[index];
+    return initial_word(index);
+  endfunction
+
+  function automatic logic [63:0] merge_bytes(logic [63:0] old_value, logic [63:0] new_value, bit [7:0] strobe);
+    logic [63:0] merged;
+    merged = old_value;
+    for (int i = 0; i < 8; i++)
+      if (strobe[i])
+        merged[8 * i +: 8] = new_value[8 * i +: 8];
+    return merged;
+  endfunction
+
+  function automatic void record_history(bit [28:0] index, logic [63:0] value);
+    if (!word_history.exists(index))
+      word_history[index].push_back(initial_word(index));
+    word_history[index].push_back(value);
+  endfunction
+
+  function automatic bit seen_in_history(bit [28:0] index, logic [63:0] value);
+    if (!word_history.exists(index))
+      return value == initial_word(index);
+    foreach (word_history[index][i])
+      if (word_history[index][i] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  // Mark every word written so far as unknown (data lost by a reset)
+  function automatic void forget_written_words();
+    foreach (expected_word[index])
+      unknown_word[index] = 1;
+  endfunction
+
+  // Take the DRAM contents as the truth after a core reset
+  function automatic void resync_from_dram();
+    foreach (expected_word[index]) begin
+      expected_word[index] = dram_read_word(index);
+      record_history(index, expected_word[index]);
+      unknown_word[index] = 0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Slot table model
+  // ------------------------------------------------------------------
+
+  typedef logic [255:0] slot_table_t;
+
+  longint      table_start [$];
+  slot_table_t table_value [$];
+  longint      slot_anchor_cycle = 0;
+  bit          slot_running = 0;
+  longint      model_start = 0;
+
+  function automatic slot_table_t default_table();
+    slot_table_t table_bits;
+    for (int e = 0; e < 16; e++)
+      for (int b = 0; b < BANKS; b++)
+        table_bits[16 * e + 4 * b +: 4] = {1'b1, 3'((e + 2 * b) % 8)};
+    return table_bits;
+  endfunction
+
+  function automatic int slot_entry(longint at_cycle);
+    longint offset;
+    offset = at_cycle - slot_anchor_cycle;
+    return int'(((offset % 16) + 16) % 16);
+  endfunction
+
+  function automatic slot_table_t table_at(longint at_cycle);
+    slot_table_t table_bits;
+    table_bits = table_value[0];
+    foreach (table_start[i])
+      if (table_start[i] <= at_cycle)
+        table_bits = table_value[i];
+    return table_bits;
+  endfunction
+
+  // Return the requester owning bank b at a cycle, or -1
+  function automatic int slot_owner(int bank, longint at_cycle);
+    slot_table_t table_bits;
+    logic [3:0]  field;
+    table_bits = table_at(at_cycle);
+    field = table_bits[16 * slot_entry(at_cycle) + 4 * bank +: 4];
+    if (!field[3])
+      return -1;
+    return int'(field[2:0]);
+  endfunction
+
+  function automatic longint next_slot(int requester, int bank, longint from_cycle);
+    for (longint t = from_cycle; t < from_cycle + 64; t++)
+      if (slot_owner(bank, t) == requester)
+        return t;
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Queue model: earliest pop of every request
+  // ------------------------------------------------------------------
+
+  int     model_queue [REQUESTERS][$];
+  longint model_last_pop [REQUESTERS];
+  bit     model_busy [REQUESTERS][BANKS];
+  int     model_busy_tag [REQUESTERS][BANKS];
+
+  function automatic void model_reset();
+    for (int r = 0; r < REQUESTERS; r++) begin
+      model_queue[r].delete();
+      model_last_pop[r] = -100;
+      for (int b = 0; b < BANKS; b++)
+        model_busy[r][b] = 0;
+    end
+  endfunction
+
+  function automatic bit model_released(int requester, int bank, longint now);
+    request_t request;
+    request = inflight[requester][model_busy_tag[requester][bank]];
+    if (request.responded >= 0 && now >= request.responded)
+      return 1;
+    if (!request.write && request.responded == request.model_pop + RESPONSE_CYCLE &&
+        now >= request.model_pop + 5)
+      return 1;
+    return 0;
+  endfunction
+
+  // Free a tag once it is answered, popped by the model and no longer
+  // outstanding there
+  function automatic void release_tag(int requester, int tag);
+    if (inflight_live[requester][tag] || inflight[requester][tag].model_pop < 0)
+      return;
+    for (int b = 0; b < BANKS; b++)
+      if (model_busy[requester][b] && model_busy_tag[requester][b] == tag)
+        return;
+    tag_busy[requester][tag] = 0;
+  endfunction
+
+  function automatic void model_step(longint now);
+    if (!slot_running || now < model_start)
+      return;
+    for (int r = 0; r < REQUESTERS; r++)
+      for (int b = 0; b < BANKS; b++)
+        if (model_busy[r][b] && model_released(r, b, now)) begin
+          model_busy[r][b] = 0;
+          release_tag(r, model_busy_tag[r][b]);
+        end
+    for (int b = 0; b < BANKS; b++) begin
+      int       requester;
+      int       tag;
+      request_t request;
+      requester = slot_owner(b, now);
+      if (requester < 0 || model_queue[requester].size() == 0)
+        continue;
+      tag = model_queue[requester][0];
+      request = inflight[requester][tag];
+      if (request.accepted + (request.write ? 4 : 3) > now)
+        continue;
+      if (model_last_pop[requester] + (request.write ? 3 : 2) > now)
+        continue;
+      if (bank_of(request.addr) != b)
+        continue;
+      if (model_busy[requester][b])
+        continue;
+      void'(model_queue[requester].pop_front());
+      model_last_pop[requester] = now;
+      inflight[requester][tag].model_pop = now;
+      if (!request.config_packet) begin
+        model_busy[requester][b] = 1;
+        model_busy_tag[requester][b] = tag;
+      end
+      if (request.responded >= 0)
+        check_timing(requester, tag);
+      release_tag(requester, tag);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Line residency, to know which reads must hit
+  // ------------------------------------------------------------------
+
+  // A line is certain to be held while no miss that may evict it has been
+  // accepted since an access to it last completed. The ways it may be in
+  // only grow, so every eviction the bank may make is seen.
+  typedef struct {
+    bit       certain;
+    bit [7:0] ways;
+    int       epoch;
+  } line_state_t;
+
+  line_state_t line_state [bit [25:0]];
+  int          pending_misses [bit [6:0]][REQUESTERS];
+  bit [7:0]    mask_union [REQUESTERS];
+
+  function automatic bit line_certain(bit [25:0] line);
+    return line_state.exists(line) && line_state[line].certain;
+  endfunction
+
+  function automatic void forget_line(bit [25:0] line);
+    if (line_state.exists(line) && line_state[line].certain) begin
+      line_state[line].certain = 0;
+      line_state[line].epoch++;
+    end
+  endfunction
+
+  function automatic void forget_all_lines();
+    line_state.delete();
+    pending_misses.delete();
+  endfunction
+
+  function automatic bit miss_pending_over(bit [6:0] set_key, bit [7:0] ways);
+    if (!pending_misses.exists(set_key))
+      return 0;
+    for (int q = 0; q < REQUESTERS; q++)
+      if (pending_misses[set_key][q] > 0 && (mask_union[q] & ways) != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void note_access(int requester, ref request_t request);
+    bit [25:0] line;
+    line = line_of(request.addr);
+    if (line_certain(line)) begin
+      request.expected_hit = 1;
+      request.line_epoch = line_state[line].epoch;
+      return;
+    end
+
+    // A possible miss may evict any line of the set in the requester's ways
+    foreach (line_state[other])
+      if (other[6:0] == line[6:0] && (line_state[other].ways & mask_union[requester]) != 0) begin
+        if (other == traced_line)
+          $display("TRACE %0d may be evicted by r%0d for line %07h", cycle, requester, line);
+        forget_line(other);
+      end
+    request.potential_miss = 1;
+    if (!pending_misses.exists(line[6:0]))
+      for (int q = 0; q < REQUESTERS; q++)
+        pending_misses[line[6:0]][q] = 0;
+    pending_misses[line[6:0]][requester]++;
+  endfunction
+
+  function automatic void note_done(int requester, request_t request, bit error);
+    bit [25:0]   line;
+    line_state_t state;
+    line = line_of(request.addr);
+    if (request.potential_miss)
+      pending_misses[line[6:0]][requester]--;
+    if (error)
+      return;
+    if (!line_state.exists(line)) begin
+      state.certain = 0;
+      state.ways = 0;
+      state.epoch = 0;
+      line_state[line] = state;
+    end
+    if (request.potential_miss)
+      line_state[line].ways |= mask_union[requester];
+    if (!line_state[line].certain && !miss_pending_over(line[6:0], line_state[line].ways)) begin
+      line_state[line].certain = 1;
+      if (line == traced_line)
+        $display("TRACE %0d held for certain after r%0d, ways %02h", cycle, requester, line_state[line].ways);
+    end
+  endfunction
+
+  function automatic bit still_resident(request_t request);
+    bit [25:0] line;
+    line = line_of(request.addr);
+    return line_certain(line) && line_state[line].epoch == request.line_epoch;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Acceptance, responses and timing checks
+  // ------------------------------------------------------------------
+
+  function automatic void accept(int requester, longint at_cycle);
+    request_t  request;
+    bit [28:0] index;
+    request = send_queue[requester].pop_front();
+    presenting[requester] = 0;
+    request.accepted = at_cycle;
+    request.model_pop = -1;
+    request.responded = -1;
+    request.potential_miss = 0;
+    request.expected_hit = 0;
+    index = word_index(request.addr);
+
+    // Apply writes and take read expectations in acceptance order
+    if (!request.config_packet) begin
+      if (request.write && request.expect_error != EXPECT_ERROR) begin
+        if (request.wstrb == 8'hFF)
+          unknown_word[index] = 0;
+        expected_word[index] = merge_bytes(scoreboard_word(index), request.wdata, request.wstrb);
+        record_history(index, expected_word[index]);
+      end else if (request.check_data) begin
+        request.expect_data = scoreboard_word(index);
+        request.check_data = !(unknown_word.exists(index) && unknown_word[index]);
+      end
+      request.fail_epoch = fail_epoch_of.exists(index) ? fail_epoch_of[index] : 0;
+      note_access(requester, request);
+    end
+
+    if (line_of(request.addr) == traced_line || requester == traced_requester)
+      $display("TRACE %0d accept r%0d tag %0d %s %08h hit %0d miss %0d", at_cycle, requester, request.tag,
+               access_kind(request.write), request.addr, request.expected_hit, request.potential_miss);
+    inflight[requester][request.tag] = request;
+    inflight_live[requester][request.tag] = 1;
+    live_count[requester]++;
+    model_queue[requester].push_back(request.tag);
+  endfunction
+
+  function automatic void check_timing(int requester, int tag);
+    request_t request;
+    int       latency;
+    int       bank;
+    request = inflight[requester][tag];
+    latency = int'(request.responded - request.model_pop);
+    bank = bank_of(request.addr);
+    if (request.model_pop <= timing_relaxed_until)
+      return;
+    if (latency < RESPONSE_CYCLE)
+      timing_miss($sformatf("requester %0d tag %0d addr %08h answered in cycle %0d, %0d cycles after its earliest slot at %0d",
+                     requester, tag, request.addr, request.responded, latency, request.model_pop));
+    if (slot_owner(bank, request.responded - RESPONSE_CYCLE) != requester)
+      timing_miss($sformatf("requester %0d tag %0d (%s %08h) answered in cycle %0d, which is not cycle 8 of its own slot on bank %0d",
+                            requester, tag, access_kind(request.write), request.addr, request.responded, bank));
+    if (request.config_packet) begin
+      if (latency != RESPONSE_CYCLE)
+        fail($sformatf("configuration packet tag %0d answered %0d cycles after its slot at %0d, not 8",
+                       tag, latency, request.model_pop));
+      return;
+    end
+    if (request.potential_miss && request.bound_checked && !request.response_error && latency > max_miss_latency)
+      max_miss_latency = latency;
+    if (request.write) begin
+      longint answer_slot;
+      string  slot_name;
+      if (!request.expected_hit || !still_resident(request))
+        return;
+
+      // A write refused for a double error is answered in its popping slot
+      if (request.response_error && request.expect_error == EXPECT_ERROR) begin
+        answer_slot = request.model_pop;
+        slot_name = "popping";
+      end else begin
+        answer_slot = next_slot(requester, bank, request.model_pop + 4);
+        slot_name = "second usable";
+      end
+      if (request.responded != answer_slot + RESPONSE_CYCLE)
+        timing_miss($sformatf("write hit of requester %0d tag %0d addr %08h (rsp_error %0d) popped in cycle %0d answered in cycle %0d, not in cycle %0d (cycle 8 of its %s slot)",
+                              requester, tag, request.addr, request.response_error, request.model_pop, request.responded,
+                              answer_slot + RESPONSE_CYCLE, slot_name));
+      return;
+    end
+    if (request.expected_hit && still_resident(request)) begin
+      if (latency > HIT_BOUND)
+        fail($sformatf("read hit of requester %0d tag %0d addr %08h took %0d cycles from its slot at %0d",
+                       requester, tag, request.addr, latency, request.model_pop));
+    end else if (latency > HIT_BOUND) begin
+      return;
+    end
+    hits_seen++;
+    if (latency > max_hit_latency)
+      max_hit_latency = latency;
+  endfunction
+
+  function automatic void respond(int requester, longint at_cycle);
+    int        tag;
+    bit        error;
+    bit [63:0] data;
+    request_t  request;
+    bit [28:0] index;
+    tag = int'(rsp_tag[4 * requester +: 4]);
+    error = rsp_error[requester];
+    data = rsp_data[64 * requester +: 64];
+
+    if (!inflight_live[requester][tag]) begin
+      if (at_cycle <= dropped_grace_until)
+        return;
+      fail($sformatf("response on requester %0d with tag %0d, which has no request outstanding", requester, tag));
+      return;
+    end
+
+    request = inflight[requester][tag];
+    index = word_index(request.addr);
+    if (line_of(request.addr) == traced_line || requester == traced_requester)
+      $display("TRACE %0d respond r%0d tag %0d %08h pop %0d error %0d", at_cycle, requester, tag, request.addr,
+               request.model_pop, error);
+    inflight_live[requester][tag] = 0;
+    live_count[requester]--;
+    responses_seen++;
+    if (window_open)
+      window_responses++;
+    if (error)
+      error_responses++;
+
+    // Check the error flag
+    if (error && request.expect_error == EXPECT_OK) begin
+      if (request.accepted <= errors_allowed_until)
+        request.expect_error = EXPECT_EITHER;
+      else
+        fail($sformatf("unexpected rsp_error on requester %0d tag %0d (%s %08h, accepted in cycle %0d)",
+                       requester, tag, access_kind(request.write), request.addr, request.accepted));
+    end
+    if (!error && request.expect_error == EXPECT_ERROR)
+      fail($sformatf("requester %0d tag %0d (%s %08h) should have been answered with rsp_error",
+                     requester, tag, access_kind(request.write), request.addr));
+
+    // Check the data
+    if (error || request.write || request.config_packet) begin
+      if (data !== 64'd0)
+        fail($sformatf("requester %0d tag %0d: rsp_data %016h, not 0, on a write or error response",
+                       requester, tag, data));
+    end else if (request.check_data && (!fail_epoch_of.exists(index) || fail_epoch_of[index] == request.fail_epoch)) begin
+      if (data !== request.expect_data)
+        fail($sformatf("requester %0d tag %0d read %08h: got %016h, expected %016h",
+                       requester, tag, request.addr, data, request.expect_data));
+    end else if (request.foreign_word && !(unknown_word.exists(index) && unknown_word[index])) begin
+      if (!seen_in_history(index, data))
+        fail($sformatf("requester %0d tag %0d read %08h: got %016h, which that word never held",
+                       requester, tag, request.addr, data));
+    end
+
+    // A write that failed leaves its word uncertain
+    if (error && request.write && !request.config_packet) begin
+      unknown_word[index] = 1;
+      fail_epoch_of[index] = (fail_epoch_of.exists(index) ? fail_epoch_of[index] : 0) + 1;
+    end
+    if (error && !request.write && request.expect_error == EXPECT_EITHER && !request.config_packet)
+      fail_epoch_of[index] = fail_epoch_of.exists(index) ? fail_epoch_of[index] : 0;
+
+    if (!request.config_packet)
+      note_done(requester, request, error);
+
+    inflight[requester][tag].responded = at_cycle;
+    inflight[requester][tag].response_error = error;
+    if (inflight[requester][tag].model_pop >= 0)
+      check_timing(requester, tag);
+    release_tag(requester, tag);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocked driver and monitor
+  // ------------------------------------------------------------------
+
+  bit     in_core_reset = 1;
+  longint ready_cycle = -1;
+  longint release_cycle = -1;
+  bit [25:0] traced_line = '1;
+  int        traced_requester = -1;
+  initial void'($value$plusargs("trace_line=%h", traced_line));
+  initial void'($value$plusargs("trace_requester=%d", traced_requester));
+  bit     first_cycle_access_seen = 0;
+  bit     resync_at_ready = 0;
+  longint inflight_age_limit = 20000;
+
+  always @(posedge core_clk) begin
+    longint sampled;
+    sampled = cycle;
+
+    if (dram_errors != 0)
+      fail(dram_first_error);
+
+    // Catch the end of a core reset
+    if (in_core_reset && core_rst_n && req_ready === 8'hFF) begin
+      in_core_reset = 0;
+      ready_cycle = sampled;
+      slot_anchor_cycle = sampled - SLOT_AT_READY;
+      slot_running = 1;
+      model_start = sampled;
+      table_start.push_back(sampled);
+      table_value.push_back(default_table());
+      if (resync_at_ready)
+        resync_from_dram();
+      resync_at_ready = 0;
+      for (int r = 0; r < REQUESTERS; r++)
+        if (presenting[r])
+          first_cycle_access_seen = 1;
+    end
+    if (!in_core_reset && core_rst_n && $isunknown({req_ready, rsp_valid}))
+      fail("req_ready or rsp_valid unknown after reset");
+
+    for (int r = 0; r < REQUESTERS; r++)
+      if (presenting[r] && req_ready[r] === 1'b1)
+        accept(r, sampled);
+
+    // Responses count only once reset has acted, since a gate-level run
+    // starts from random flop states
+    for (int r = 0; r < REQUESTERS; r++)
+      if (rsp_valid[r] === 1'b1 && (!in_core_reset || sampled <= dropped_grace_until))
+        respond(r, sampled);
+
+    model_step(sampled - MODEL_LAG);
+
+    // Check the age of outstanding requests
+    if (sampled % 256 == 0)
+      for (int r = 0; r < REQUESTERS; r++)
+        for (int t = 0; t < TAGS; t++)
+          if (inflight_live[r][t] && sampled - inflight[r][t].accepted > inflight_age_limit)
+            fail($sformatf("requester %0d tag %0d (%08h, accepted in cycle %0d) has no response after %0d cycles",
+                           r, t, inflight[r][t].addr, inflight[r][t].accepted, inflight_age_limit));
+
+    cycle = cycle + 1;
+
+    // Present the next request of every port
+    for (int r = 0; r < REQUESTERS; r++) begin
+      if (!presenting[r] && send_queue[r].size() > 0 && send_queue[r][0].not_before <= cycle)
+        presenting[r] = 1;
+      if (presenting[r]) begin
+        req_valid[r] <= 1;
+        req_write[r] <= send_queue[r][0].write;
+        req_addr[32 * r +: 32] <= send_queue[r][0].addr;
+        req_wdata[64 * r +: 64] <= send_queue[r][0].wdata;
+        req_wstrb[8 * r +: 8] <= send_queue[r][0].wstrb;
+        req_tag[4 * r +: 4] <= send_queue[r][0].tag;
+      end else begin
+        req_valid[r] <= 0;
+      end
+    end
+    -> tick;
+  end
+
+  // Check that no port accepts a request while the core reset pin is low
+  always @(posedge core_clk or negedge core_clk) begin
+    if (!core_rst_n && req_ready !== 8'h00)
+      fail($sformatf("req_ready %b while core_rst_n is low", req_ready));
+  end
+
+  // ------------------------------------------------------------------
+  // Test helpers
+  // ------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  task automatic push(int requester, bit write, bit [31:0] addr, bit [63:0] wdata, bit [7:0] wstrb,
+                      longint not_before = 0, int expect_error = EXPECT_OK, bit config_packet = 0);
+    request_t request;
+    int       tag;
+    tag = -1;
+    while (tag < 0) begin
+      for (int t = 0; t < TAGS; t++)
+        if (!tag_busy[requester][t]) begin
+          tag = t;
+          break;
+        end
+      if (tag < 0)
+        @(tick);
+    end
+    tag_busy[requester][tag] = 1;
+    request = '{default: 0};
+    request.write = write;
+    request.addr = {addr[31:3], 3'b000};
+    request.wdata = write ? wdata : 64'd0;
+    request.wstrb = write ? wstrb : 8'd0;
+    request.tag = 4'(tag);
+    request.not_before = not_before;
+    request.expect_error = expect_error;
+    request.config_packet = config_packet;
+    request.check_data = !write;
+    request.model_pop = -1;
+    request.responded = -1;
+    send_queue[requester].push_back(request);
+  endtask
+
+  task automatic read(int requester, bit [31:0] addr, longint not_before = 0, int expect_error = EXPECT_OK);
+    push(requester, 0, addr, 0, 0, not_before, expect_error);
+  endtask
+
+  // Read a word that another requester may be writing now
+  task automatic read_foreign(int requester, bit [31:0] addr, longint not_before = 0);
+    push(requester, 0, addr, 0, 0, not_before);
+    send_queue[requester][send_queue[requester].size() - 1].check_data = 0;
+    send_queue[requester][send_queue[requester].size() - 1].foreign_word = 1;
+  endtask
+
+  task automatic write(int requester, bit [31:0] addr, bit [63:0] data, bit [7:0] strobe = 8'hFF,
+                       longint not_before = 0, int expect_error = EXPECT_OK);
+    push(requester, 1, addr, data, strobe, not_before, expect_error);
+  endtask
+
+  task automatic configure(bit [15:0] offset, bit [63:0] data, int expect_error = EXPECT_OK);
+    push(0, 1, {16'hFFFF, offset}, data, 8'hFF, 0, expect_error, 1);
+  endtask
+
+  function automatic bit requester_idle(int requester);
+    return send_queue[requester].size() == 0 && live_count[requester] == 0;
+  endfunction
+
+  task automatic wait_idle(int requester, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!requester_idle(requester)) begin
+      if (cycle - start > limit)
+        fail($sformatf("requester %0d not idle after %0d cycles", requester, limit));
+      @(tick);
+    end
+  endtask
+
+  task automatic wait_all_idle(int limit = 20000);
+    for (int r = 0; r < REQUESTERS; r++)
+      wait_idle(r, limit);
+  endtask
+
+  task automatic set_budgets(int value);
+    for (int r = 0; r < REQUESTERS; r++)
+      configure(16'h0200 + 16'(8 * r), 64'(value));
+    wait_idle(0);
+  endtask
+
+  task automatic dram_profile(int unsigned ready_pct, int unsigned read_delay, int unsigned read_jitter,
+                              int unsigned write_delay, int unsigned write_jitter, int unsigned gap_pct,
+                              bit interleave);
+    dram_ready_pct = ready_pct;
+    dram_read_delay = read_delay;
+    dram_read_jitter = read_jitter;
+    dram_write_delay = write_delay;
+    dram_write_jitter = write_jitter;
+    dram_beat_gap_pct = gap_pct;
+    dram_interleave = interleave;
+  endtask
+
+  task automatic reset_all();
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    in_core_reset = 1;
+    repeat (8) @(posedge core_clk);
+    #0.2;
+    mem_rst_n = 1;
+    core_rst_n = 1;
+    release_cycle = cycle + 1;
+    while (in_core_reset) begin
+      if (cycle > 2000)
+        fail("req_ready not high on every port 2000 cycles after reset");
+      @(tick);
+    end
+    progress($sformatf("reset released in cycle %0d, req_ready high from cycle %0d",
+                       release_cycle, ready_cycle));
+    probe_slot_phase();
+  endtask
+
+  // Random traffic. Requester r writes only word r of each line, so every
+  // word has one writer and its value is exact. Words of other requesters
+  // are checked against the values they have held.
+  task automatic random_traffic(int requester, int operations, bit [18:0] tag_base, int tag_count,
+                                int set_count, int write_pct, int max_gap, int private_pct = 0);
+    for (int i = 0; i < operations; i++) begin
+      bit [31:0] addr;
+      int        choice;
+      longint    not_before;
+      addr = make_addr(tag_base + 19'(random_below(tag_count)), int'(random_below(set_count)),
+                       int'(random_below(BANKS)), requester);
+      choice = int'(random_below(100));
+      not_before = cycle + longint'(random_below(max_gap + 1));
+      if (int'(random_below(100)) < private_pct) begin
+        // Lines of this requester alone, never written, so no miss on them
+        // meets another requester's fill or a writeback
+        addr = make_addr(19'h04F00 + 19'(4 * requester) + 19'(random_below(4)), int'(random_below(set_count)),
+                         int'(random_below(BANKS)), int'(random_below(8)));
+        push(requester, 0, addr, 0, 0, not_before);
+        send_queue[requester][send_queue[requester].size() - 1].bound_checked = 1;
+      end else if (choice < write_pct) begin
+        bit [7:0] strobe;
+        strobe = 8'($urandom);
+        if (random_below(2) == 0)
+          strobe = 8'hFF;
+        if (strobe == 0)
+          strobe = 8'h01;
+        push(requester, 1, addr, {$urandom, $urandom}, strobe, not_before);
+      end else if (choice < write_pct + (100 - write_pct) / 4) begin
+        addr[5:3] = 3'(random_below(8));
+        if (addr[5:3] == 3'(requester))
+          push(requester, 0, addr, 0, 0, not_before);
+        else
+          read_foreign(requester, addr, not_before);
+      end else begin
+        push(requester, 0, addr, 0, 0, not_before);
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_all_idle();
+    wait_cycles(20);
+    if (dram_errors != 0)
+      fail(dram_first_error);
+    progress($sformatf("%0d responses, %0d error responses, %0d read hits, %0d DRAM reads, %0d DRAM writes",
+                       responses_seen, error_responses, hits_seen, dram_read_bursts, dram_write_bursts));
+    if (hits_seen > 0)
+      $display("FIGURE hit_latency %0d", max_hit_latency);
+    if (timing_misses > 0)
+      fail($sformatf("%0d responses off their slot timing, first: %s", timing_misses, first_timing_miss));
+    if (!bench_failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Check the slot phase with a packet that is answered in cycle 8 of its slot
+  task automatic probe_slot_phase();
+    int     tag;
+    longint answered;
+    timing_relaxed_until = cycle + 100000;
+    configure(16'h0300, 64'd0);
+    tag = int'(send_queue[0][send_queue[0].size() - 1].tag);
+    wait_idle(0);
+    answered = inflight[0][tag].responded;
+    if (slot_owner(0, answered - RESPONSE_CYCLE) != 0) begin
+      for (int delay = 1; delay < 16; delay++) begin
+        slot_anchor_cycle++;
+        if (slot_owner(0, answered - RESPONSE_CYCLE) == 0)
+          fail($sformatf("slot counter is off: the packet answered in cycle %0d needs the counter at %0d, not %0d, when req_ready rises",
+                         answered, (SLOT_AT_READY + 16 - delay) % 16, SLOT_AT_READY));
+      end
+      fail($sformatf("the packet answered in cycle %0d fits no slot of requester 0 on bank 0", answered));
+    end
+    wait_cycles(MODEL_LAG + 2);
+    timing_relaxed_until = cycle;
+  endtask
+
+  // Miss bound of the specification, from the DRAM figures seen in the run
+  function automatic int miss_bound();
+    real k;
+    int  queued;
+    int  bank_turn;
+    int  read_time;
+    int  writeback_time;
+    int  fill_held;
+    int  victim_held;
+    int  round;
+    k = mem_period / core_period;
+    queued = 24 * FILL_LINES - 1;
+    bank_turn = 4 * 6;
+    read_time = 8 + int'($ceil(k * (4 + (queued + 1) * dram_max_ready_wait + dram_max_read_time)));
+    writeback_time = 12 + int'($ceil(k * (4 + (queued + 5) * dram_max_ready_wait + dram_max_write_time)));
+    fill_held = read_time + 2 * SLOT_DISTANCE + 8;
+    victim_held = read_time + SLOT_DISTANCE + 8 + FILL_LINES * bank_turn + writeback_time + 2;
+    round = (fill_held > victim_held ? fill_held : victim_held) + 2 * FILL_LINES * bank_turn;
+    return 5 + ((8 + FILL_LINES - 1) / FILL_LINES) * round + read_time + 2 * SLOT_DISTANCE + 9;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  // Workload: read hits in every slot, then a requester writing in every slot
+  task automatic test_workload();
+    int sets;
+    int measure;
+    sets = 8;
+    measure = 3000;
+
+    // Warm up every requester's own lines
+    for (int r = 0; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          for (int s = 0; s < sets; s++)
+            for (int b = 0; b < BANKS; b++)
+              read(requester, make_addr(19'h00100 + 19'(requester), s, b, requester));
+          workers--;
+        end
+      join_none
+    end
+    wait (workers == 0);
+    wait_all_idle();
+    progress("warm-up done");
+
+    // Stream reads in each requester's bank order
+    for (int r = 0; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          int bank;
+          int set;
+          bank = 0;
+          set = 0;
+          while (cycle < window_end || !window_open && window_end == 0) begin
+            read(requester, make_addr(19'h00100 + 19'(requester), set, bank,
+                                      int'(random_below(8))));
+            bank = (bank + BANKS - 1) % BANKS;
+            if (bank == 0)
+              set = (set + 1) % sets;
+          end
+          workers--;
+        end
+      join_none
+    end
+    wait_cycles(300);
+    window_end = cycle + measure;
+    window_responses = 0;
+    window_open = 1;
+    progress("measuring window open");
+    wait_cycles(measure);
+    window_open = 0;
+    progress($sformatf("%0d responses in %0d cycles", window_responses, measure));
+    wait (workers == 0);
+    wait_all_idle();
+    $display("FIGURE accesses_per_kcycle %0d", window_responses * 1000 / measure);
+    if (window_responses * 1000 / measure < 3900)
+      fail($sformatf("%0d accesses per 1000 cycles, below 3900", window_responses * 1000 / measure));
+
+    // Write in every slot of requester 3 while the others read
+    progress("requester 3 writes in every slot it owns");
+    window_end = cycle + 600;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          int bank;
+          int set;
+          bank = 0;
+          set = 0;
+          while (cycle < window_end) begin
+            if (requester == 3)
+              write(requester, make_addr(19'h00100 + 19'(requester), set, bank, int'(random_below(8))),
+                    {$urandom, $urandom}, 8'($urandom) | 8'h01);
+            else
+              read(requester, make_addr(19'h00100 + 19'(requester), set, bank, int'(random_below(8))));
+            bank = (bank + BANKS - 1) % BANKS;
+            if (bank == 0)
+              set = (set + 1) % sets;
+          end
+          workers--;
+        end
+      join_none
+    end
+    wait (workers == 0);
+    wait_all_idle();
+
+    // Read back the written lines
+    for (int s = 0; s < sets; s++)
+      for (int b = 0; b < BANKS; b++)
+        for (int w = 0; w < 8; w++)
+          read(3, make_addr(19'h00103, s, b, w));
+    wait_all_idle();
+  endtask
+
+  // Random reads and writes on every port
+  task automatic test_random();
+    dram_profile(80, 6, 20, 4, 20, 10, 1);
+    for (int r = 0; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          random_traffic(requester, 400, 19'h00200, 3, 4, 40, 3);
+          // Read-only lines, never written
+          for (int i = 0; i < 30; i++)
+            read(requester, make_addr(19'h00300 + 19'(random_below(2)), int'(random_below(4)),
+                                      int'(random_below(BANKS)), int'(random_below(8))),
+                 cycle + longint'(random_below(3)));
+          workers--;
+        end
+      join_none
+    end
+    wait (workers == 0);
+    wait_all_idle();
+  endtask
+
+  // Misses and writebacks under AXI backpressure
+  task automatic test_miss_backpressure();
+    case_miss_grant_twice();
+    set_budgets(64);
+    dram_profile(40, 10, 60, 4, 40, 30, 1);
+    for (int r = 0; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          random_traffic(requester, 250, 19'h00400, 6, 2, 55, 2, 20);
+          workers--;
+        end
+      join_none
+    end
+    wait (workers == 0);
+    wait_all_idle(40000);
+    if (dram_interleaved == 0)
+      fail("no R beats of different IDs were interleaved");
+    if (dram_write_bursts == 0)
+      fail("no dirty writeback reached the DRAM");
+    progress($sformatf("%0d interleaved R beats", dram_interleaved));
+    progress($sformatf("DRAM worst case: READY wait %0d, AR to last R %0d, last W to B %0d mem_clk cycles",
+                       dram_max_ready_wait, dram_max_read_time, dram_max_write_time));
+    $display("FIGURE miss_latency %0d", max_miss_latency);
+    $display("FIGURE miss_bound %0d", miss_bound());
+    if (max_miss_latency == 0)
+      fail("no miss was measured against the bound");
+    if (max_miss_latency > miss_bound())
+      fail($sformatf("a miss took %0d cycles from its slot, above the bound of %0d", max_miss_latency, miss_bound()));
+  endtask
+
+  // Same-line and same-address collisions
+  task automatic test_collisions();
+    bit [31:0] line_addr;
+    longint    first_slot;
+    int        bank;
+
+    // Two requesters write one line in adjacent slots (OP-1)
+    for (int pass = 0; pass < 2; pass++) begin
+      bank = 1 + pass;
+      line_addr = make_addr(19'h00500 + 19'(pass), 9, bank, 0);
+      if (pass == 0) begin
+        read(1, line_addr);
+        wait_all_idle();
+      end
+      progress(pass == 0 ? "OP-1 on a resident line" : "OP-1 on a missing line");
+
+      // Different words
+      first_slot = next_slot(1, bank, cycle + 12);
+      if (slot_owner(bank, first_slot + 1) != 2)
+        fail("slot table does not give requester 2 the slot after requester 1");
+      write(1, line_addr | 32'(0 << 3), 64'h1111_0000_1111_0000, 8'hFF, first_slot - 4);
+      write(2, line_addr | 32'(5 << 3), 64'h2222_0000_2222_0005, 8'hFF, first_slot + 1 - 4);
+      wait_idle(1);
+      wait_idle(2);
+      check_pops(1, 2, first_slot);
+
+      // The same word, overlapping bytes
+      first_slot = next_slot(1, bank, cycle + 12);
+      write(1, line_addr | 32'(3 << 3), 64'h1313_1313_1313_1313, 8'h0F, first_slot - 4);
+      write(2, line_addr | 32'(3 << 3), 64'h2323_2323_2323_2323, 8'h3C, first_slot + 1 - 4);
+      wait_idle(1);
+      wait_idle(2);
+      check_pops(1, 2, first_slot);
+
+      // Read all eight words from a third requester
+      for (int w = 0; w < 8; w++)
+        read(3, line_addr | 32'(w << 3));
+      wait_idle(3);
+    end
+
+    // Ways 0 and 1 share a tag word: both miss in one set (OP-2)
+    progress("OP-2: requesters 0 and 1 miss in one set together");
+    dram_profile(100, 60, 10, 4, 4, 0, 1);
+    read(0, make_addr(19'h00600, 7, 1, 0));
+    read(1, make_addr(19'h00601, 7, 1, 1));
+    wait_idle(0);
+    wait_idle(1);
+    dram_profile(100, 4, 4, 4, 4, 0, 1);
+    for (int w = 0; w < 8; w++) begin
+      read(0, make_addr(19'h00600, 7, 1, w));
+      read(1, make_addr(19'h00601, 7, 1, w));
+      read(0, make_addr(19'h00601, 7, 1, w));
+      read(1, make_addr(19'h00600, 7, 1, w));
+    end
+    wait_all_idle();
+
+    // Dirty bits of both ways survive each other's write hits
+    write(0, make_addr(19'h00600, 7, 1, 2), 64'hA0A0_0000_0000_0602);
+    write(1, make_addr(19'h00601, 7, 1, 3), 64'hA1A1_0000_0000_0603);
+    wait_all_idle();
+    read(0, make_addr(19'h00610, 7, 1, 0));
+    read(1, make_addr(19'h00611, 7, 1, 0));
+    wait_all_idle();
+    for (int w = 0; w < 8; w++) begin
+      read(2, make_addr(19'h00600, 7, 1, w));
+      read(2, make_addr(19'h00601, 7, 1, w));
+    end
+    wait_all_idle();
+
+    // Three requesters miss on one bank at once (OP-3)
+    progress("OP-3: three requesters miss on bank 2");
+    dram_profile(100, 80, 10, 4, 4, 0, 1);
+    for (int r = 2; r < 5; r++)
+      read(r, make_addr(19'h00700 + 19'(r), 3, 2, r));
+    wait_all_idle();
+    for (int r = 2; r < 5; r++)
+      for (int w = 0; w < 8; w++)
+        read(r, make_addr(19'h00700 + 19'(r), 3, 2, w));
+    wait_all_idle();
+
+    // A one-way requester misses twice in one set
+    progress("OP-3: requester 5 misses twice in one set");
+    dram_profile(100, 30, 10, 4, 4, 0, 1);
+    read(5, make_addr(19'h00710, 4, 3, 0));
+    read(5, make_addr(19'h00711, 4, 3, 1));
+    write(5, make_addr(19'h00712, 4, 3, 2), 64'h5555_0000_0712_0002);
+    write(5, make_addr(19'h00713, 4, 3, 3), 64'h5555_0000_0713_0003);
+    wait_idle(5);
+    for (int t = 0; t < 4; t++)
+      for (int w = 0; w < 4; w++)
+        read(5, make_addr(19'h00710 + 19'(t), 4, 3, w));
+    wait_all_idle();
+
+    // Bank protocol cases
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+    case_same_line_two_writes();
+    case_read_after_write_forward();
+    case_refill_tag_copy();
+    case_refill_tag_copy_same_cycle();
+    case_same_line_two_misses();
+    case_three_misses_one_bank();
+    case_one_way_two_misses();
+    case_shared_mask_victims();
+    case_miss_on_victim_line();
+    case_victim_made_dirty();
+    case_victim_with_pending_write();
+    case_miss_during_writeback();
+  endtask
+
+  // Check that two writes were popped in the slots they were timed for
+  task automatic check_pops(int first, int second, longint first_slot);
+    longint first_pop;
+    longint second_pop;
+    first_pop = -1;
+    second_pop = -1;
+    wait_cycles(MODEL_LAG + 2);
+    for (int t = 0; t < TAGS; t++) begin
+      if (inflight[first][t].model_pop == first_slot)
+        first_pop = first_slot;
+      if (inflight[second][t].model_pop == first_slot + 1)
+        second_pop = first_slot + 1;
+    end
+    if (first_pop < 0 || second_pop < 0)
+      fail($sformatf("writes of requesters %0d and %0d were not timed for the adjacent slots at %0d",
+                     first, second, first_slot));
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // Configuration, ECC and resets
+  // ------------------------------------------------------------------
+
+  function automatic logic [15:0] table_entry(slot_table_t table_bits, int entry);
+    return table_bits[16 * entry +: 16];
+  endfunction
+
+  function automatic slot_table_t rotated_table();
+    slot_table_t table_bits;
+    for (int e = 0; e < 16; e++)
+      for (int b = 0; b < BANKS; b++)
+        table_bits[16 * e + 4 * b +: 4] = {1'b1, 3'((3 * e + 2 * b) % 8)};
+    // Leave bank 3 unused in the last two entries
+    table_bits[16 * 14 + 12 +: 4] = 4'h0;
+    table_bits[16 * 15 + 12 +: 4] = 4'h0;
+    return table_bits;
+  endfunction
+
+  task automatic write_shadow(slot_table_t table_bits);
+    for (int e = 0; e < 16; e++)
+      configure(16'(8 * e), 64'(table_entry(table_bits, e)));
+  endtask
+
+  // Commit the shadow table and switch the model at the next wrap
+  task automatic commit_table(slot_table_t table_bits);
+    int     tag;
+    longint pop;
+    longint switch_cycle;
+    wait_idle(0);
+    configure(16'h0080, 64'd0);
+    tag = int'(send_queue[0][send_queue[0].size() - 1].tag);
+    wait_idle(0);
+    wait_cycles(MODEL_LAG + 2);
+    pop = inflight[0][tag].model_pop;
+    switch_cycle = pop + COMMIT_EFFECT;
+    while (slot_entry(switch_cycle) != 0)
+      switch_cycle++;
+    table_start.push_back(switch_cycle);
+    table_value.push_back(table_bits);
+    timing_relaxed_until = switch_cycle + 64;
+    progress($sformatf("slot table commit popped in cycle %0d, new table from cycle %0d", pop, switch_cycle));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Bank protocol cases (tests/cases), all on bank 0
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    int     requester;
+    int     tag;
+    longint slot;
+  } timed_pop_t;
+
+  timed_pop_t timed_pops [$];
+
+  function automatic bit [31:0] case_line(int case_number, int line, int set);
+    return make_addr(19'h01000 + 19'(16 * case_number + line), set, 0, 0);
+  endfunction
+
+  function automatic bit [31:0] word_of(bit [31:0] line_addr, int word);
+    return line_addr | 32'(word << 3);
+  endfunction
+
+  // First cycle from a cycle on in which the slot counter is at an entry
+  function automatic longint next_entry(int entry, longint from_cycle);
+    for (longint t = from_cycle; t < from_cycle + 16; t++)
+      if (slot_entry(t) == entry)
+        return t;
+    return -1;
+  endfunction
+
+  function automatic int last_tag(int requester);
+    return int'(send_queue[requester][send_queue[requester].size() - 1].tag);
+  endfunction
+
+  // Time a request so that an idle queue pops it in the slot at a cycle
+  task automatic timed_read(int requester, bit [31:0] addr, longint slot);
+    timed_pop_t pop;
+    read(requester, addr, slot - 3);
+    pop.requester = requester;
+    pop.tag = last_tag(requester);
+    pop.slot = slot;
+    timed_pops.push_back(pop);
+  endtask
+
+  task automatic timed_write(int requester, bit [31:0] addr, bit [63:0] data, bit [7:0] strobe, longint slot);
+    timed_pop_t pop;
+    write(requester, addr, data, strobe, slot - 4);
+    pop.requester = requester;
+    pop.tag = last_tag(requester);
+    pop.slot = slot;
+    timed_pops.push_back(pop);
+  endtask
+
+  // Check that the timed requests were popped where they were meant to be
+  task automatic check_timed_pops(string case_name);
+    wait_all_idle();
+    wait_cycles(MODEL_LAG + 2);
+    while (timed_pops.size() > 0) begin
+      timed_pop_t pop;
+      pop = timed_pops.pop_front();
+      if (inflight[pop.requester][pop.tag].model_pop != pop.slot)
+        fail($sformatf("%s: requester %0d tag %0d popped in cycle %0d, not in its slot at %0d", case_name,
+                       pop.requester, pop.tag, inflight[pop.requester][pop.tag].model_pop, pop.slot));
+    end
+  endtask
+
+  function automatic longint response_cycle(int requester, int tag);
+    return inflight[requester][tag].responded;
+  endfunction
+
+  task automatic expect_reads(string case_name, bit [31:0] addr, int unsigned count);
+    if (reads_of(addr) != count)
+      fail($sformatf("%s: %0d ARs for line %08h, expected %0d", case_name, reads_of(addr), addr, count));
+  endtask
+
+  // Wait for a line's writeback to reach the DRAM, then check its word 0
+  task automatic expect_writeback(string case_name, bit [31:0] addr, int unsigned count, bit [63:0] word0);
+    for (int i = 0; i < 2000 && (writes_of(addr) < count || dram_writes_open != 0); i++)
+      wait_cycles(1);
+    if (writes_of(addr) != count)
+      fail($sformatf("%s: %0d AWs for line %08h, expected %0d", case_name, writes_of(addr), addr, count));
+    if (dram_read_word(word_index(addr)) !== word0)
+      fail($sformatf("%s: the writeback of %08h carried %016h in word 0, not %016h", case_name, addr,
+                     dram_read_word(word_index(addr)), word0));
+  endtask
+
+  task automatic wait_for_reads(string case_name, bit [31:0] addr, int unsigned count);
+    for (int i = 0; i < 2000 && reads_of(addr) < count; i++)
+      wait_cycles(1);
+    if (reads_of(addr) < count)
+      fail($sformatf("%s: no AR for line %08h", case_name, addr));
+  endtask
+
+  // same_line_two_writes (OP-1): adjacent write pairs while write-backs are owed
+  task automatic case_same_line_two_writes();
+    bit [31:0] a;
+    longint    t;
+    progress("case same_line_two_writes");
+    a = case_line(0, 0, 1);
+    read(0, a);
+    wait_all_idle();
+    t = next_entry(0, cycle + 12);
+    timed_write(0, a, 64'h1111_1111_1111_1111, 8'hFF, t);
+    timed_write(1, word_of(a, 5), 64'h5555_5555_5555_5555, 8'hFF, t + 1);
+    timed_write(0, a, 64'hAAAA_AAAA_AAAA_AAAA, 8'h0F, t + 16);
+    timed_write(1, a, 64'hBBBB_BBBB_BBBB_BBBB, 8'hF0, t + 17);
+    check_timed_pops("same_line_two_writes");
+    for (int r = 0; r < 2; r++)
+      for (int w = 0; w < 8; w++)
+        read(r, word_of(a, w));
+    wait_all_idle();
+  endtask
+
+  // read_after_write_forward: reads one cycle and nine cycles after a write
+  task automatic case_read_after_write_forward();
+    bit [31:0] a;
+    longint    t;
+    progress("case read_after_write_forward");
+    a = case_line(1, 0, 2);
+    read(0, a);
+    wait_all_idle();
+    t = next_entry(0, cycle + 30);
+    timed_read(1, a, t - 15);
+    timed_write(0, a, 64'h0000_0000_0000_1234, 8'hFF, t);
+    timed_read(1, a, t + 1);
+    timed_read(4, a, t + 4);
+    timed_read(1, a, t + 9);
+    check_timed_pops("read_after_write_forward");
+  endtask
+
+  // refill_tag_copy (OP-2): two write misses into one tag word, both return orders
+  task automatic case_refill_tag_copy();
+    for (int order = 0; order < 2; order++) begin
+      bit [31:0] a;
+      bit [31:0] b;
+      longint    t;
+      progress($sformatf("case refill_tag_copy, %s burst first", order == 0 ? string'("second") : string'("first")));
+      a = case_line(2, 0, 3 + order);
+      b = case_line(2, 1, 3 + order);
+      dram_profile(100, 4, 0, 4, 0, 0, 0);
+      dram_r_hold = 1;
+      dram_newest_first = order == 0;
+      t = next_entry(0, cycle + 12);
+      timed_write(0, a, 64'h0A0A_0A0A_0A0A_0A0A, 8'hFF, t);
+      timed_write(1, b, 64'h0B0B_0B0B_0B0B_0B0B, 8'hFF, t + 1);
+      wait_for_reads("refill_tag_copy", a, 1);
+      wait_for_reads("refill_tag_copy", b, 1);
+      wait_cycles(20);
+      dram_r_hold = 0;
+      check_timed_pops("refill_tag_copy");
+      dram_newest_first = 0;
+      for (int r = 0; r < 2; r++) begin
+        read(r, a);
+        read(r, b);
+      end
+      wait_all_idle();
+      expect_reads("refill_tag_copy", a, 1);
+      expect_reads("refill_tag_copy", b, 1);
+      if (writes_of(a) != 0 || writes_of(b) != 0)
+        fail("refill_tag_copy: a line was written back before it was evicted");
+
+      // Evict both lines
+      read(0, case_line(2, 2, 3 + order));
+      read(1, case_line(2, 3, 3 + order));
+      wait_all_idle();
+      expect_writeback("refill_tag_copy", a, 1, 64'h0A0A_0A0A_0A0A_0A0A);
+      expect_writeback("refill_tag_copy", b, 1, 64'h0B0B_0B0B_0B0B_0B0B);
+    end
+  endtask
+
+  // refill_tag_copy_same_cycle: sweep the R delay until a refill writes the
+  // tag word in the cycle after the other way's miss read it
+  task automatic case_refill_tag_copy_same_cycle();
+    bit [31:0] b;
+    longint    t;
+    int        tag;
+    longint    offset;
+    int        aligned;
+    progress("case refill_tag_copy_same_cycle");
+    dram_profile(100, 28, 0, 4, 0, 0, 0);
+
+    // Find the refill slot of a lone write miss at the middle of the sweep
+    b = case_line(3, 1, 7);
+    t = next_entry(1, cycle + 12);
+    timed_write(1, b, 64'h0B0B_0000_0000_0007, 8'hFF, t);
+    tag = last_tag(1);
+    check_timed_pops("refill_tag_copy_same_cycle");
+    offset = response_cycle(1, tag) - RESPONSE_CYCLE - t;
+
+    aligned = 0;
+    for (int step = 0; step < 16; step++) begin
+      bit [31:0] a;
+      int        set;
+      set = 8 + step;
+      a = case_line(3, 0, set);
+      b = case_line(3, 1, set);
+      dram_read_delay = 20 + step;
+      t = next_entry(1, cycle + 12);
+      timed_write(1, b, 64'h0B0B_0000_0000_0000 | 64'(set), 8'hFF, t);
+      tag = last_tag(1);
+      timed_write(0, a, 64'h0A0A_0000_0000_0000 | 64'(set), 8'hFF, t + offset - 1);
+      check_timed_pops("refill_tag_copy_same_cycle");
+      if (response_cycle(1, tag) - RESPONSE_CYCLE == t + offset)
+        aligned++;
+      for (int r = 0; r < 2; r++) begin
+        read(r, a);
+        read(r, b);
+      end
+      wait_all_idle();
+      expect_reads("refill_tag_copy_same_cycle", a, 1);
+      expect_reads("refill_tag_copy_same_cycle", b, 1);
+      read(0, case_line(3, 2, set));
+      read(1, case_line(3, 3, set));
+      wait_all_idle();
+      expect_writeback("refill_tag_copy_same_cycle", a, 1, 64'h0A0A_0000_0000_0000 | 64'(set));
+      expect_writeback("refill_tag_copy_same_cycle", b, 1, 64'h0B0B_0000_0000_0000 | 64'(set));
+    end
+    progress($sformatf("%0d of 16 refills wrote the tag word in the cycle after the other miss's lookup", aligned));
+    if (aligned == 0)
+      fail("refill_tag_copy_same_cycle: no refill landed in the slot after the other miss's lookup");
+  endtask
+
+  // same_line_two_misses: one AR for two requesters' misses of one line
+  task automatic case_same_line_two_misses();
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [31:0] a;
+      longint    t;
+      int        first_tag;
+      int        second_tag;
+      progress($sformatf("case same_line_two_misses, second access a %s", access_kind(variant == 1)));
+      a = case_line(4, 0, 24 + variant);
+      dram_profile(100, 90, 0, 4, 0, 0, 0);
+      t = next_entry(0, cycle + 12);
+      timed_read(0, a, t);
+      first_tag = last_tag(0);
+      if (variant == 0)
+        timed_read(1, word_of(a, 1), t + 1);
+      else
+        timed_write(1, word_of(a, 1), 64'h0000_0000_0000_0077, 8'hFF, t + 1);
+      second_tag = last_tag(1);
+      check_timed_pops("same_line_two_misses");
+      expect_reads("same_line_two_misses", a, 1);
+      if (response_cycle(1, second_tag) <= response_cycle(0, first_tag))
+        fail("same_line_two_misses: the second requester was answered before the refill of the first");
+      read(1, word_of(a, 1));
+      read(2, word_of(a, 1));
+      wait_all_idle();
+      expect_reads("same_line_two_misses", a, 1);
+    end
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+  endtask
+
+  // three_misses_one_bank (OP-3): a third miss waits for a free fill entry
+  task automatic case_three_misses_one_bank();
+    longint t;
+    progress("case three_misses_one_bank");
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+    dram_ar_hold = 1;
+    t = next_entry(0, cycle + 12);
+    for (int r = 0; r < 3; r++) begin
+      timed_read(r, case_line(5, r, 26), t + r);
+      read(r, word_of(case_line(5, r, 26), 1 + r));
+    end
+    wait_cycles(200);
+    dram_ar_hold = 0;
+    check_timed_pops("three_misses_one_bank");
+    for (int r = 0; r < 3; r++)
+      expect_reads("three_misses_one_bank", case_line(5, r, 26), 1);
+  endtask
+
+  // one_way_two_misses (OP-3): a one-way requester evicts its own dirty lines
+  task automatic case_one_way_two_misses();
+    bit [31:0] a;
+    bit [31:0] b;
+    progress("case one_way_two_misses");
+    a = case_line(6, 0, 27);
+    b = case_line(6, 1, 27);
+    write(0, a, 64'h0000_0000_0000_0001);
+    write(0, b, 64'h0000_0000_0000_0002);
+    wait_all_idle();
+    read(0, a);
+    read(0, b);
+    wait_all_idle();
+    expect_writeback("one_way_two_misses", a, 1, 64'h1);
+    expect_writeback("one_way_two_misses", b, 1, 64'h2);
+    expect_reads("one_way_two_misses", a, 2);
+    expect_reads("one_way_two_misses", b, 2);
+  endtask
+
+  // shared_mask_victims: two misses with overlapping masks take different
+  // ways. A is brought in by requester 2, so that both pointers start at way
+  // 0; the second variant puts the misses a round apart, so that only the
+  // rule on other misses' victims keeps them apart.
+  task automatic case_shared_mask_victims();
+    mask_union[0] |= 8'h03;
+    mask_union[1] |= 8'h03;
+    configure(16'h0100, 64'h03);
+    configure(16'h0108, 64'h03);
+    wait_all_idle();
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [31:0] a;
+      bit [31:0] b;
+      bit [31:0] c;
+      longint    t;
+      int        set;
+      progress($sformatf("case shared_mask_victims, misses %0d cycles apart", variant == 0 ? 1 : 9));
+      set = variant == 0 ? 28 : 6;
+      a = case_line(7, 0, set);
+      b = case_line(7, 1, set);
+      c = case_line(7, 2, set);
+      read(2, a);
+      wait_all_idle();
+      t = next_entry(0, cycle + 12);
+      timed_read(0, b, t);
+      timed_read(1, c, t + (variant == 0 ? 1 : 9));
+      check_timed_pops("shared_mask_victims");
+      for (int r = 0; r < 2; r++) begin
+        read(r, b);
+        read(r, c);
+      end
+      wait_all_idle();
+      expect_reads("shared_mask_victims", b, 1);
+      expect_reads("shared_mask_victims", c, 1);
+      read(0, a);
+      read(1, a);
+      wait_all_idle();
+      expect_reads("shared_mask_victims", a, 1);
+    end
+    configure(16'h0100, 64'h01);
+    configure(16'h0108, 64'h02);
+    wait_all_idle();
+  endtask
+
+  // miss_on_victim_line: a dirty victim's line is fetched only after its B
+  task automatic case_miss_on_victim_line();
+    bit [31:0] a;
+    bit [31:0] b;
+    longint    t;
+    progress("case miss_on_victim_line");
+    a = case_line(8, 0, 29);
+    b = case_line(8, 1, 29);
+    write(0, a, 64'h0000_0000_0000_0001);
+    wait_all_idle();
+    dram_ar_hold = 1;
+    t = next_entry(0, cycle + 12);
+    timed_read(0, b, t);
+    timed_read(1, a, t + 1);
+    write(1, a, 64'h0000_0000_0000_0002);
+    wait_cycles(100);
+    dram_ar_hold = 0;
+    check_timed_pops("miss_on_victim_line");
+    expect_writeback("miss_on_victim_line", a, 1, 64'h1);
+    expect_reads("miss_on_victim_line", a, 2);
+    read(2, a);
+    wait_all_idle();
+  endtask
+
+  // victim_made_dirty: writes to a clean victim's line miss and fetch it again
+  task automatic case_victim_made_dirty();
+    bit [31:0] a;
+    bit [31:0] b;
+    longint    t;
+    progress("case victim_made_dirty");
+    a = case_line(9, 0, 30);
+    b = case_line(9, 1, 30);
+    read(0, a);
+    wait_all_idle();
+    dram_ar_hold = 1;
+    t = next_entry(0, cycle + 12);
+    timed_read(0, b, t);
+    timed_write(1, a, 64'h0000_0000_0000_0003, 8'hFF, t + 1);
+    write(1, a, 64'h0000_0000_0000_0003);
+    wait_cycles(100);
+    dram_ar_hold = 0;
+    check_timed_pops("victim_made_dirty");
+    expect_reads("victim_made_dirty", a, 2);
+    read(2, a);
+    wait_all_idle();
+  endtask
+
+  // victim_with_pending_write: a way with a pending write is not a victim
+  task automatic case_victim_with_pending_write();
+    bit [31:0] a;
+    bit [31:0] b;
+    longint    t;
+    progress("case victim_with_pending_write");
+    a = case_line(10, 0, 31);
+    b = case_line(10, 1, 31);
+    read(0, a);
+    wait_all_idle();
+    t = next_entry(0, cycle + 20);
+    timed_write(1, a, 64'h0000_0000_0000_0009, 8'hFF, t + 1);
+    timed_read(0, b, t + 8);
+    check_timed_pops("victim_with_pending_write");
+    expect_writeback("victim_with_pending_write", a, 1, 64'h9);
+    read(2, a);
+    wait_all_idle();
+  endtask
+
+  // miss_during_writeback: no AR for a line until its writeback's B
+  task automatic case_miss_during_writeback();
+    bit [31:0] a;
+    bit [31:0] b;
+    int        tag;
+    longint    released;
+    progress("case miss_during_writeback");
+    a = case_line(11, 0, 0);
+    b = case_line(11, 1, 0);
+    write(0, a, 64'h0000_0000_0000_0001);
+    wait_all_idle();
+    dram_b_hold = 1;
+    read(0, b);
+    for (int i = 0; i < 2000 && writes_of(a) == 0; i++)
+      wait_cycles(1);
+    read(1, a);
+    tag = last_tag(1);
+    wait_cycles(150);
+    released = cycle;
+    dram_b_hold = 0;
+    wait_all_idle();
+    if (response_cycle(1, tag) <= released)
+      fail("miss_during_writeback: the read was answered while the writeback's B was held");
+    expect_writeback("miss_during_writeback", a, 1, 64'h1);
+    expect_reads("miss_during_writeback", a, 2);
+  endtask
+
+  // miss_grant_twice: misses offered by one bank in consecutive cycles
+  task automatic case_miss_grant_twice();
+    longint t;
+    // FILL_LINES = 1 can't be built at the ports (no parameter override), and
+    // the grant spacing is inside the bank, so three misses in consecutive
+    // slots fill both entries; the DRAM model checks the ARIDs and lines.
+    progress("case miss_grant_twice");
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+    t = next_entry(0, cycle + 12);
+    for (int r = 0; r < 3; r++)
+      timed_read(r, case_line(12, r, 6), t + r);
+    check_timed_pops("miss_grant_twice");
+    for (int r = 0; r < 3; r++)
+      expect_reads("miss_grant_twice", case_line(12, r, 6), 1);
+  endtask
+
+  // owed_work_close_slots: slots less than four cycles apart are left idle
+  function automatic slot_table_t close_table();
+    slot_table_t table_bits;
+    int          owner;
+    for (int e = 0; e < 16; e++) begin
+      if (e < 4)
+        owner = 0;
+      else if (e >= 8 && e < 12)
+        owner = 1;
+      else
+        owner = 2 + (e % 6);
+      table_bits[16 * e +: 4] = {1'b1, 3'(owner)};
+      for (int b = 1; b < BANKS; b++)
+        table_bits[16 * e + 4 * b +: 4] = {1'b1, 3'((owner + b) % 8)};
+    end
+    return table_bits;
+  endfunction
+
+  task automatic case_owed_work_close_slots();
+    bit [31:0] a;
+    bit [31:0] b;
+    progress("case owed_work_close_slots");
+    a = case_line(13, 0, 5);
+    b = case_line(13, 1, 5);
+    write_shadow(close_table());
+    commit_table(close_table());
+    wait_cycles(80);
+    read(0, a);
+    wait_all_idle();
+    write(0, a, 64'h0000_0000_0000_0005);
+    read(0, a);
+    write(0, b, 64'h0000_0000_0000_0006);
+    read(0, b);
+    wait_all_idle();
+    expect_reads("owed_work_close_slots", a, 1);
+    expect_reads("owed_work_close_slots", b, 1);
+    write_shadow(default_table());
+    commit_table(default_table());
+    wait_all_idle();
+  endtask
+
+  // refill_error_dirty_victim: a failed refill puts its dirty victim back
+  task automatic case_refill_error_dirty_victim();
+    bit [31:0] a;
+    bit [31:0] b;
+    progress("case refill_error_dirty_victim");
+    a = case_line(14, 0, 10);
+    b = case_line(14, 1, 10);
+    write(0, a, 64'h0000_0000_0000_0004);
+    wait_all_idle();
+    dram_slverr_line = b;
+    dram_slverr_on = 1;
+    read(0, b, 0, EXPECT_ERROR);
+    wait_all_idle();
+    dram_slverr_on = 0;
+    read(0, a);
+    read(1, a);
+    wait_all_idle();
+    expect_reads("refill_error_dirty_victim", a, 1);
+    if (writes_of(a) != 0)
+      fail("refill_error_dirty_victim: the dirty victim was written back though its miss failed");
+    read(0, case_line(14, 2, 10));
+    wait_all_idle();
+    expect_writeback("refill_error_dirty_victim", a, 1, 64'h4);
+  endtask
+
+  // mem_reset_fill_waiting: a memory reset answers a granted miss with an error
+  task automatic case_mem_reset_fill_waiting();
+    bit [31:0] a;
+    bit [31:0] b;
+    progress("case mem_reset_fill_waiting");
+    a = case_line(15, 0, 11);
+    b = case_line(15, 1, 11);
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+    write(0, a, 64'h0000_0000_0000_0008);
+    wait_all_idle();
+    dram_r_hold = 1;
+    read(0, b, 0, EXPECT_ERROR);
+    wait_for_reads("mem_reset_fill_waiting", b, 1);
+    #0.3;
+    mem_rst_n = 0;
+    repeat (20) @(posedge mem_clk);
+    #0.2;
+    mem_rst_n = 1;
+    dram_r_hold = 0;
+    wait_all_idle();
+    read(0, a);
+    read(1, a);
+    wait_all_idle();
+    expect_reads("mem_reset_fill_waiting", a, 1);
+    read(0, b);
+    wait_all_idle();
+    expect_reads("mem_reset_fill_waiting", b, 2);
+  endtask
+
+  task automatic test_config_midtraffic();
+    slot_table_t rotated;
+    slot_table_t broken;
+    longint      accepted_at;
+    int          tag;
+    rotated = rotated_table();
+    dram_profile(70, 10, 30, 4, 20, 10, 1);
+
+    // Traffic on requesters 1 to 7 throughout
+    for (int r = 1; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          random_traffic(requester, 250, 19'h00800, 4, 4, 40, 4);
+          workers--;
+        end
+      join_none
+    end
+    wait_cycles(150);
+
+    // Rewrite the table in mid-traffic
+    progress("valid slot table rewrite");
+    write_shadow(rotated);
+    commit_table(rotated);
+    wait_cycles(200);
+
+    // Refused packets change nothing
+    progress("refused packets");
+    configure(16'h0018, 64'h0000_0000_0000_00AA, EXPECT_ERROR);
+    broken = rotated;
+    for (int e = 0; e < 16; e++)
+      if (broken[16 * e +: 4] == 4'b1110)
+        broken[16 * e +: 4] = 4'h0;
+    write_shadow(broken);
+    configure(16'h0080, 64'd0, EXPECT_ERROR);
+    configure(16'h0100 + 16'd24, 64'd0, EXPECT_ERROR);
+    configure(16'h0200 + 16'd40, 64'd0, EXPECT_ERROR);
+    configure(16'h0280, 64'd0, EXPECT_ERROR);
+    configure(16'h0088, 64'd1, EXPECT_ERROR);
+    configure(16'h0400, 64'd1, EXPECT_ERROR);
+    configure(16'hFFF8, 64'd1, EXPECT_ERROR);
+    configure(16'h0300, 64'd0);
+    wait_idle(0);
+    wait_cycles(200);
+
+    // Configuration addresses are memory elsewhere
+    progress("configuration addresses as memory");
+    read(0, 32'hFFFF_0080);
+    read(0, 32'hFFFF_0200);
+    write(4, 32'hFFFF_0100 | 32'(4 << 3), 64'h0404_0404_FFFF_0100);
+    read(4, 32'hFFFF_0100 | 32'(4 << 3));
+    wait_idle(0);
+    wait_idle(4);
+
+    // Go back to the default table
+    progress("default table restored");
+    write_shadow(default_table());
+    commit_table(default_table());
+    wait (workers == 0);
+    wait_all_idle();
+    case_owed_work_close_slots();
+
+    // One requester out of budget holds back only itself (OP-4)
+    progress("OP-4: requester 0 spends its budget, requester 5 misses on the same bank");
+    dram_profile(100, 8, 0, 4, 0, 0, 0);
+    configure(16'h0280, 64'd1024);
+    configure(16'h0200, 64'd1);
+    wait_idle(0);
+
+    // Let the running period end so that the budget of 1 is loaded
+    wait_cycles(300);
+    for (int i = 0; i < 3; i++)
+      read(0, make_addr(19'h00900 + 19'(i), 1 + i, 1, 0));
+    wait_cycles(80);
+    tag = -1;
+    read(5, make_addr(19'h00905, 4, 1, 5));
+    wait_idle(5);
+    for (int t = 0; t < TAGS; t++)
+      if (inflight[5][t].addr == make_addr(19'h00905, 4, 1, 5))
+        tag = t;
+    accepted_at = inflight[5][tag].model_pop;
+    progress($sformatf("requester 5 miss answered %0d cycles after its slot, bound %0d",
+                       inflight[5][tag].responded - accepted_at, miss_bound()));
+    if (inflight[5][tag].responded - accepted_at > miss_bound())
+      fail($sformatf("requester 5 miss took %0d cycles, above its bound of %0d, while requester 0 was out of budget",
+                     inflight[5][tag].responded - accepted_at, miss_bound()));
+    if (live_count[0] == 0)
+      fail("requester 0 got all its misses served with a budget of 1 per 1024 cycles");
+    wait_idle(0, 4000);
+    configure(16'h0200, 64'd8);
+    configure(16'h0280, 64'd256);
+    wait_all_idle();
+  endtask
+
+  task automatic test_ecc_inject();
+    bit [31:0] line_a;
+    bit [31:0] line_b;
+    bit [31:0] line_c;
+    bit [31:0] line_p;
+    int        reads_before;
+    line_a = make_addr(19'h00A00, 5, 1, 0);
+    line_b = make_addr(19'h00A01, 6, 2, 0);
+    line_c = make_addr(19'h00A02, 7, 3, 0);
+    line_p = make_addr(19'h00A03, 8, 0, 0);
+
+    // Single error on a refill and on a write hit
+    progress("single-bit errors corrected");
+    configure(16'h0300, 64'h21);
+    wait_idle(0);
+    write(1, line_a | 32'(1 << 3), 64'h1111_2222_3333_4444);
+    wait_idle(1);
+    write(1, line_a | 32'(4 << 3), 64'h4444_5555_6666_7777, 8'hF0);
+    wait_idle(1);
+    wait_cycles(40);
+    configure(16'h0300, 64'h0);
+    wait_idle(0);
+    for (int w = 0; w < 8; w++)
+      read(1, line_a | 32'(w << 3));
+    wait_idle(1);
+
+    // Double error, then a partial write into that word
+    progress("double-bit errors refused");
+    configure(16'h0300, 64'h42);
+    wait_idle(0);
+    write(2, line_b | 32'(2 << 3), 64'h2222_0000_0A01_0002);
+    wait_idle(2);
+    wait_cycles(40);
+    configure(16'h0300, 64'h0);
+    wait_idle(0);
+    read(2, line_b | 32'(2 << 3), 0, EXPECT_ERROR);
+    write(2, line_b | 32'(2 << 3), 64'hDEAD_BEEF_DEAD_BEEF, 8'h0F, 0, EXPECT_ERROR);
+    read(2, line_b | 32'(2 << 3), 0, EXPECT_ERROR);
+    read(2, line_b | 32'(5 << 3), 0, EXPECT_ERROR);
+    wait_idle(2);
+    for (int w = 0; w < 8; w++)
+      unknown_word[word_index(line_b | 32'(w << 3))] = 1;
+
+    // SLVERR on a refill (LM-5)
+    progress("SLVERR on a refill");
+    dram_slverr_line = line_c;
+    dram_slverr_on = 1;
+    read(3, line_c | 32'(3 << 3), 0, EXPECT_ERROR);
+    wait_idle(3);
+    dram_slverr_on = 0;
+    if (dram_slverr_sent == 0)
+      fail("the DRAM model sent no SLVERR");
+    reads_before = dram_reads_by_line[line_of(line_c)];
+    read(3, line_c | 32'(3 << 3));
+    read(3, line_c | 32'(6 << 3));
+    wait_idle(3);
+    if (dram_reads_by_line[line_of(line_c)] == reads_before)
+      fail("a refill answered with SLVERR was installed");
+
+    case_refill_error_dirty_victim();
+
+    // Tag parity error drops the way
+    progress("tag parity error");
+    configure(16'h0300, 64'h14);
+    wait_idle(0);
+    read(4, line_p | 32'(4 << 3));
+    wait_idle(4);
+    wait_cycles(20);
+    configure(16'h0300, 64'h0);
+    wait_idle(0);
+    read(4, line_p | 32'(4 << 3), 0, EXPECT_ERROR);
+    wait_idle(4);
+    forget_line(line_of(line_p));
+    reads_before = dram_reads_by_line[line_of(line_p)];
+    read(4, line_p | 32'(4 << 3));
+    read(4, line_p | 32'(1 << 3));
+    wait_idle(4);
+    if (dram_reads_by_line[line_of(line_p)] == reads_before)
+      fail("the way with a tag parity error was not dropped");
+  endtask
+
+  // Drop everything in flight on the requester side at a core reset
+  function automatic void drop_inflight();
+    for (int r = 0; r < REQUESTERS; r++) begin
+      for (int t = 0; t < TAGS; t++) begin
+        inflight_live[r][t] = 0;
+        tag_busy[r][t] = 0;
+      end
+      foreach (send_queue[r][i])
+        tag_busy[r][send_queue[r][i].tag] = 1;
+      live_count[r] = 0;
+    end
+    model_reset();
+    forget_all_lines();
+  endfunction
+
+  task automatic test_core_reset();
+    dram_profile(60, 20, 40, 10, 30, 20, 1);
+    set_budgets(32);
+    for (int r = 0; r < REQUESTERS - 1; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          random_traffic(requester, 200, 19'h00B00, 6, 2, 50, 3);
+          workers--;
+        end
+      join_none
+    end
+
+    // Wait for misses and writebacks in flight
+    wait_cycles(300);
+    for (int i = 0; i < 2000 && !(dram_reads_open > 0 && dram_writes_open > 0); i++)
+      wait_cycles(1);
+    progress($sformatf("core reset with %0d reads and %0d writes open on AXI", dram_reads_open, dram_writes_open));
+    #0.3;
+    core_rst_n = 0;
+    dram_epoch++;
+    in_core_reset = 1;
+    slot_running = 0;
+    resync_at_ready = 1;
+    first_cycle_access_seen = 0;
+    dropped_grace_until = cycle + 4;
+    drop_inflight();
+    read(7, make_addr(19'h00B80, 3, 2, 7));
+    wait_cycles(30);
+    #0.4;
+    core_rst_n = 1;
+    while (in_core_reset)
+      wait_cycles(1);
+    progress($sformatf("req_ready high again in cycle %0d", ready_cycle));
+    if (!first_cycle_access_seen)
+      fail("no access was offered in the first cycle after the core reset");
+    probe_slot_phase();
+
+    // Traffic again
+    wait (workers == 0);
+    wait_all_idle();
+    progress("traffic after the core reset");
+    for (int r = 0; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          random_traffic(requester, 100, 19'h00B00, 6, 2, 50, 3);
+          workers--;
+        end
+      join_none
+    end
+    wait (workers == 0);
+    wait_all_idle();
+  endtask
+
+  task automatic test_mem_reset();
+    longint release_cycle;
+    int     tag;
+    case_mem_reset_fill_waiting();
+    dram_profile(60, 30, 40, 10, 30, 20, 1);
+    set_budgets(32);
+    for (int r = 0; r < REQUESTERS - 1; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          random_traffic(requester, 150, 19'h00C00, 6, 2, 50, 3);
+          workers--;
+        end
+      join_none
+    end
+
+    // Wait for misses and writebacks in flight
+    wait_cycles(300);
+    for (int i = 0; i < 2000 && !(dram_reads_open > 0 && dram_writes_open > 0); i++)
+      wait_cycles(1);
+    progress($sformatf("mem reset with %0d reads and %0d writes open on AXI", dram_reads_open, dram_writes_open));
+    errors_allowed_until = cycle + 8;
+    forget_written_words();
+    #0.3;
+    mem_rst_n = 0;
+    repeat (20) @(posedge mem_clk);
+    @(tick);
+    release_cycle = cycle + 1;
+    read(7, make_addr(19'h00C80, 5, 1, 7), release_cycle);
+    #0.2;
+    mem_rst_n = 1;
+    wait_idle(7);
+    tag = -1;
+    for (int t = 0; t < TAGS; t++)
+      if (inflight[7][t].addr == make_addr(19'h00C80, 5, 1, 7))
+        tag = t;
+    if (inflight[7][tag].accepted != release_cycle)
+      fail($sformatf("access offered in the first cycle after the mem reset, cycle %0d, was accepted in cycle %0d",
+                     release_cycle, inflight[7][tag].accepted));
+    wait (workers == 0);
+    wait_all_idle();
+    if (error_responses == 0)
+      fail("no outstanding miss was answered with rsp_error after the mem reset");
+
+    // Traffic again on fresh lines
+    progress("traffic after the mem reset");
+    for (int r = 0; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          random_traffic(requester, 100, 19'h00D00, 6, 2, 50, 3);
+          workers--;
+        end
+      join_none
+    end
+    wait (workers == 0);
+    wait_all_idle();
+  endtask
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    for (int r = 0; r < REQUESTERS; r++) begin
+      presenting[r] = 0;
+      live_count[r] = 0;
+      mask_union[r] = 8'(1 << r);
+      for (int t = 0; t < TAGS; t++) begin
+        tag_busy[r][t] = 0;
+        inflight_live[r][t] = 0;
+      end
+    end
+    table_start.push_back(0);
+    table_value.push_back(default_table());
+    model_reset();
+    $display("[0] %s: seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+
+    reset_all();
+    case (test_name)
+      "workload":          test_workload();
+      "random":            test_random();
+      "miss_backpressure": test_miss_backpressure();
+      "collisions":        test_collisions();
+      "config_midtraffic": test_config_midtraffic();
+      "ecc_inject":        test_ecc_inject();
+      "core_reset":        test_core_reset();
+      "mem_reset":         test_mem_reset();
+      default:             fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Stop a run that hangs
+  initial begin
+    longint limit;
+    limit = 200000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    wait (cycle > limit);
+    fail($sformatf("watchdog: run still going after %0d cycles", limit));
+  end
+
+endmodule
