@@ -12,7 +12,8 @@ include model/model.mk
 
 LEVELS := llc_bank ordesa_llc
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+BANK_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS),faults
 CI_DIR := build/ci
 
 .PHONY: ci function early targets docs reference-model lock
@@ -35,12 +36,10 @@ docs:
 reference-model:
 	python3 model/ordesa_llc.py --self-test
 
-# Bench, design and mutants at each level
+# Bench, coverage and mutants at each level, and the bank's planted faults
 function:
-	@for level in $(LEVELS); do \
-	  echo "function: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/$$level.function || exit 1; \
-	done
+	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/ordesa_llc.function
+	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) --only $(BANK_FUNCTION_CHECKS) --out $(CI_DIR)/llc_bank.function
 
 # Constraints at each level, on the placed bank and the synthesized top
 early: place-llc_bank abstract-llc_bank synth-ordesa_llc

@@ -58,3 +58,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Faults in the bank's protocol rules that the bench must catch
+# They stand in for the mutants check while it can't read this RTL (see tb/pending).
+[[fault]]
+patch = "tests/faults/shared_victim_way.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/victim_with_pending_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stale_tag_copy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_forwarding.patch"
+fails = "bench"
