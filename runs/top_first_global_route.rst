@@ -64,3 +64,70 @@ Open items
 - Without setup repair the placed WNS was -71.2 ps, from the core reset register (u_reset_control.core_logic_rst_q) to u_config's budget registers, which the region pulls toward the scheduler. Setup repair at placement brings it to -22.0 ps, within 5% of the period.
 - The fill_data broadcast still sends 93 nets along the channel east of the memory pins (4,217 um), and u_bank3's response data sends 89 nets (3,142 um). They fit there, but their trees were not checked against the plan's routes.
 - Detailed routing, the clock tree and the routed bank's views were not run. The region was not tried with other placement seeds.
+
+Second round
+------------
+
+The bank's RTL and abstract changed after the first round. The abstract is now 117.83 x 177.39 um, with the memory-side pins on the south edge at x 15.6 to 56.9 um and the request, response and configuration pins on the north edge at x 30.8 to 81.6 um. With the first round's floorplan the top placed at +76.5 ps, but the router reported 709 tracks of horizontal overflow in the channel between u_bank0 and u_bank3, all at x 55 to 75 um, and 1 in the band.
+
+Cause
+~~~~~
+
+The channel's horizontal guides were traced back through the buffers to the bank pins that each net reaches. u_bank0's mem_flit took 12,792 um of them, the fill_data broadcast 10,822 um and u_bank3's rsp_data 4,740 um, while M7 in the channel was at 6% of its tracks. Every such net crossed a bank from north to south, and the placer left 567 cells over the banks, where no row exists. Setup repair then put its buffers for these nets in the nearest free rows, which lie beside the bank, and the legalizer moved the others there. A bit of u_bank0's flit, for example, ran from its pin to a buffer at (51.4, 281.1), east along the channel to (129.0, 279.7), down the middle strip and back west to the flit merge at (47.1, 81.3). u_bank3's response crossbar registers stood in the middle of the band, so its rsp_data went east along the channel too. The fill_data broadcast has a second cause: the Steiner tree of the four bank pins joins u_bank0's pins to u_bank1's branch along the channel (81 um), which is shorter than the climb over u_bank3 (187 um).
+
+Fix
+~~~
+
+- The crossbar registers on u_bank0's and u_bank3's side (the request crossbar's bank 0 and bank 3 output registers and the response crossbar's bank 0 and bank 3 landing registers, 354 flops) are held in a region in the band above u_bank0 (x 1.1 to 118.9 um, y 465.8 to 495.7 um).
+- The fill data of u_bank3 and u_bank0 is split under u_bank3: one BUFx12f per bit (132 in all, with fill_entry, fill_last and fill_error) in a region at x 31.1 to 65.1 um, y 89.1 to 99.9 um drives both banks' pins over u_bank3 on M7. The buffers are held from buffer removal until the placement is legal.
+- After global placement and again after setup repair, every cell that stands over a bank is moved to the nearer of the bank's north and south edges at its own x.
+- Each net that crosses a bank from north to south gets one BUFx12f as its driver (434 nets), and is held from repair until the placement is legal, so that repair does not split the crossing through the rows beside the bank.
+- The channel's placement blockage now starts east of u_bank3's north-edge pins (x 84.7 um) instead of east of the memory pins, because the buffers at those pins now stand in the channel.
+
+The channels stay at 10 um, the band at 60 um and the strip under u_bank2 at 25 um.
+
+Results
+~~~~~~~
+
+The scripts and settings were run with ``make -f flow/flow.mk -f flow/ordesa_llc.mk groute-ordesa_llc picture-ordesa_llc`` and gave the same figures twice. The router's summary lines:
+
+.. code-block:: text
+
+   Timing: period 1111 ps, setup WNS 127.9 ps, TNS 0.0 ps, hold WNS -40.7 ps
+   Congestion: north_band      overflow 61 horizontal, 0 vertical tracks
+   Congestion: west_channel    overflow 0 horizontal, 0 vertical tracks
+   Timing: period 1111 ps, setup WNS 158.6 ps, TNS 0.0 ps after global route
+
+Usage of each layer's tracks after the 0.25 reserve, before and after the fix, with the router's overflow in tracks:
+
+============  =======  =======  =======  =======  =======  =======  ========
+Region        M2 %     M3 %     M4 %     M5 %     M6 %     M7 %     Overflow
+============  =======  =======  =======  =======  =======  =======  ========
+north_band    18 / 17  10 / 11  32 / 32  8 / 9    32 / 34  6 / 8    1 / 61
+south_strip   9 / 8    7 / 6    16 / 15  5 / 6    16 / 15  5 / 6    0 / 0
+middle_strip  3 / 1    20 / 18  6 / 4    18 / 17  5 / 3    18 / 18  0 / 0
+notch_strip   11 / 11  2 / 2    18 / 18  2 / 2    17 / 17  1 / 1    0 / 0
+west_channel  56 / 22  10 / 12  58 / 31  10 / 11  56 / 28  6 / 10   709 / 0
+channel_0_1   0 / 0    4 / 38   0 / 0    6 / 36   0 / 0    8 / 34   0 / 0
+channel_1_2   0 / 0    0 / 0    0 / 0    0 / 0    0 / 0    0 / 0    0 / 0
+============  =======  =======  =======  =======  =======  =======  ========
+
+=================================  ==========  ==========
+Figure                             Before      After
+=================================  ==========  ==========
+Overflow, whole top (tracks)       710         61
+Placed setup WNS (ps)              76.5        127.9
+Placed setup TNS (ps)              0.0         0.0
+Setup WNS on global routes (ps)    84.8        158.6
+Setup TNS on global routes (ps)    0.0         0.0
+Placed hold WNS, ideal clock (ps)  -40.7       -40.7
+=================================  ==========  ==========
+
+The target check (``make targets-ordesa_llc``) passes on the new placement, 18 of 18. The picture in the first round's results is now drawn from this run.
+
+Open items
+~~~~~~~~~~
+
+- The band keeps 61 tracks of overflow, in spots of 1 and 2 tracks against the reserve around port 3's queue macro (x 160 to 169 um, y 479 to 526 um), where the first round saw 26 to 33. Band usage is at most 34% on any layer. With only bank 3's registers in the band region the band gave 71, and with the region over the band's full height it gave 8,758 and -169.5 ps, so the region stays in the band's lower 30 um.
+- The vertical use of the channel between u_bank0 and u_bank1 rose from at most 8% to 38%. It has no overflow, and the nets that use it were not traced.
+- The strong crossing drivers were sized for slew at placement only. Detailed routing, the clock tree and other placement seeds were not run.

@@ -24,11 +24,11 @@ tapcell -distance 25 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo \
   -row_min_width 14.0
 
-# Keep cells out of the channel between u_bank0 and u_bank3, east of the banks' memory pins
+# Keep cells out of the channel between u_bank0 and u_bank3, east of the banks' pins
 # A buffer there pulls a bank's net east along the channel, which has no room
 # for east-west buses. The taps there go too, as nothing is placed there.
 set west_channel_box [lrange [lsearch -index 0 -inline $regions west_channel] 1 end]
-lset west_channel_box 0 [on_sites $memory_pins_east]
+lset west_channel_box 0 [on_sites [expr {[lindex $bank_columns 0] + $north_pins_east + 2}]]
 lassign [lmap value $west_channel_box { ord::microns_to_dbu $value }] x0 y0 x1 y1
 foreach tap [instances_of TAPCELL_ASAP7_75t_R] {
   set box [$tap getBBox]

@@ -60,3 +60,131 @@ proc place_in_region {name box cells} {
   }
   puts [format "Groups: %d cells in %s, (%.1f, %.1f) to (%.1f, %.1f)" [llength $cells] $name {*}$box]
 }
+
+# Collect the crossbar registers on the given banks' side
+proc port_side_cells {banks} {
+  set block [ord::get_db_block]
+  set pattern [format {^(u_request_crossbar\.g_bank|u_response_crossbar\.g_land)\\?\[[%s]\\?\]\.} [join $banks ""]]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend members $inst
+    }
+  }
+  if {![llength $members]} {
+    error "no crossbar registers found for banks $banks"
+  }
+  return $members
+}
+
+# Drive one bank's pins and another's from a buffer per bit under the first bank
+# Only pins that both banks share a net on are split. Returns the new buffers.
+proc split_bank_inputs {pattern near far buffer_cell y} {
+  set block [ord::get_db_block]
+  set near_inst [$block findInst $near]
+  set far_inst [$block findInst $far]
+  lassign [$near_inst getLocation] bank_x
+  set buffers {}
+  foreach mterm [[$near_inst getMaster] getMTerms] {
+    set name [$mterm getName]
+    if {![string match $pattern $name]} continue
+    set net [[$near_inst findITerm $name] getNet]
+    if {$net eq "NULL" || $net ne [[$far_inst findITerm $name] getNet]} continue
+    set x [ord::dbu_to_microns [expr {$bank_x + [[$mterm getBBox] xCenter]}]]
+    set loads [get_pins [list $near/$name $far/$name]]
+    if {[llength $loads] != 2} {
+      error "expected pin $name on $near and $far"
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] -buffer_name fill_split]
+    lappend buffers [$block findInst [get_full_name $buffer]]
+  }
+  return $buffers
+}
+
+# Move cells that stand over a bank to the nearer of its north and south edges
+# The legalizer would move them to the nearest free rows, mostly beside the
+# bank, and turn the bank's north-south M7 crossings into east-west runs along
+# the channels.
+proc move_off_banks {gap} {
+  set gap [ord::microns_to_dbu $gap]
+  set boxes [lmap bank [instances_of llc_bank] { $bank getBBox }]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] ||
+          [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+      set height [expr {[$cell yMax] - [$cell yMin]}]
+      if {[$cell yMin] - [$box yMin] < [$box yMax] - [$cell yMax]} {
+        set y [expr {[$box yMin] - $gap - $height}]
+      } else {
+        set y [expr {[$box yMax] + $gap}]
+      }
+      $inst setLocation [$cell xMin] $y
+      incr moved
+      break
+    }
+  }
+  puts "Groups: moved $moved cells off the banks to their north or south edge"
+}
+
+# Drive each net that crosses a bank from north to south with one strong buffer
+# Repair would otherwise split the crossing with buffers in the nearest free
+# rows, which are beside the bank, and send the net along the channels. The
+# nets are held from repair until the placement is legal.
+proc hold_bank_crossings {buffer_cell} {
+  set block [ord::get_db_block]
+  set boxes [lmap bank [instances_of llc_bank] { $bank getBBox }]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > 32 || [llength [$net getBTerms]]} continue
+    set points {}
+    set driver NULL
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend points [list $x $y]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        set driver_xy [list $x $y]
+      }
+    }
+    if {$driver eq "NULL"} continue
+    set crossing 0
+    foreach box $boxes {
+      set above 0
+      set below 0
+      foreach point $points {
+        lassign $point x y
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        if {$y >= [$box yMax]} { set above 1 }
+        if {$y <= [$box yMin]} { set below 1 }
+      }
+      if {$above && $below} { set crossing 1 }
+    }
+    if {!$crossing} continue
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      if {$master ne $buffer_cell} {
+        replace_cell [$driver_inst getName] $buffer_cell
+      }
+      set strong_net $net
+    } else {
+      set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -location [lmap value $driver_xy { ord::dbu_to_microns $value }] -buffer_name crossing]
+      set strong_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    }
+    lappend held [$strong_net getName]
+  }
+  if {[llength $held]} {
+    set_dont_touch [get_nets $held]
+  }
+  puts [format "Groups: %d nets cross a bank on one strong buffer each" [llength $held]]
+  return $held
+}

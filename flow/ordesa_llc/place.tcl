@@ -8,10 +8,19 @@ load_stage ordesa_llc floorplan
 # Keep the scheduler and the core side of the FIFOs in the south strip
 place_in_region memory_core $memory_core_box [memory_core_cells]
 
+# Keep u_bank0's and u_bank3's crossbar registers above u_bank0
+place_in_region port_side $port_side_box [port_side_cells {0 3}]
+
+# Split the fill data for u_bank3 and u_bank0 under u_bank3
+set fill_buffers [split_bank_inputs fill_* u_bank3 u_bank0 BUFx12f_ASAP7_75t_R [lindex $fill_split_box 3]]
+place_in_region fill_split $fill_split_box $fill_buffers
+set_dont_touch [get_cells [lmap buffer $fill_buffers { $buffer getName }]]
+
 # Place globally
 # The routing layers are set first, because the placer estimates congestion from them.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density 0.60
+move_off_banks $macro_halo
 
 # Stitch the scan chains by location
 # The top's own flops form four core_clk chains and one mem_clk chain. The
@@ -21,14 +30,20 @@ stitch_scan_chains [list \
   [list mem_clk {scan_in[4]} {scan_out[4]}]] \
   $results/scan_chains.rpt
 
+# Give each net across a bank one strong driver
+set crossings [hold_bank_crossings BUFx12f_ASAP7_75t_R]
+
 # Buffer high fan-out nets such as scan_en and the reset tree
 estimate_parasitics -placement
 repair_design
 
 # Size and buffer the late paths, then legalize
 repair_timing -setup
+move_off_banks $macro_halo
 detailed_placement
 check_placement
+unset_dont_touch [get_nets $crossings]
+unset_dont_touch [get_cells [lmap buffer $fill_buffers { $buffer getName }]]
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement

@@ -81,3 +81,28 @@ set macro_halo 2
 # buffers at its pins, because the placer keeps other cells out of a region.
 set memory_pins_east [expr {[lindex $bank_columns 0] + 60}]
 set memory_core_box [list $margin $margin [on_sites $memory_pins_east] [on_rows [expr {$lower_bank_y - 16}]]]
+
+# Find the east end of the bank's north-edge pins
+set north_pins_east 0
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  set pin_box [$mterm getBBox]
+  if {[$pin_box yMax] == [$bank_master getHeight]} {
+    set north_pins_east [expr {max($north_pins_east, [ord::dbu_to_microns [$pin_box xMax]])}]
+  }
+}
+if {$north_pins_east == 0} {
+  error "no signal pins on the north edge of llc_bank"
+}
+
+# Hold u_bank0's and u_bank3's crossbar registers in the band above u_bank0
+# u_bank3's request and response nets then cross u_bank0 straight north on M7,
+# and the channel under u_bank0 carries only their vias.
+set port_side_box [list [on_sites $margin] [on_rows $band_bottom] \
+  [on_sites [expr {[lindex $bank_columns 0] + $bank_width}]] [on_rows [expr {$band_bottom + 30}]]]
+
+# Split the fill data for u_bank3 and u_bank0 just under u_bank3's fill pins
+# One buffer per bit drives both banks over u_bank3 on M7, because the Steiner
+# tree of the four-bank broadcast would run the u_bank0 branch along the channel.
+set fill_split_box [list [on_sites [expr {[lindex $bank_columns 0] + 30}]] [on_rows [expr {$lower_bank_y - 12}]] \
+  [on_sites [expr {[lindex $bank_columns 0] + 64}]] [on_rows [expr {$lower_bank_y - 1}]]]
