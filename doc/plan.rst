@@ -457,8 +457,25 @@ the channel between u_bank0 and u_bank3, u_bank0's memory buses ran along
 that channel and the router reported 2,283 tracks of overflow, 2,257 of them
 in that channel. The placement region in the south strip under u_bank3's
 memory pins, and a placement blockage in the channel east of those pins,
-bring the overflow to 25 tracks. The record of these runs is
-runs/top_first_global_route.rst.
+bring the overflow to 25 tracks. With the routed bank's final pins the
+channel overflowed again (709 tracks), because cells left over the banks by
+the placer, bank 3's crossbar registers in the middle of the band and the
+fill-data trees all pulled bank-crossing nets into the channel. Four
+placement rules keep those nets straight over the partitions on M7:
+
+* bank 0's and bank 3's crossbar registers are held in the band above
+  u_bank0 (x 1.1 to 118.9 um, y 465.8 to 495.7 um),
+* the fill data of u_bank0 and u_bank3 is split by a row of buffers just
+  under u_bank3 (x 31.1 to 65.1 um, y 89.1 to 99.9 um),
+* cells that global placement leaves over a bank are moved to the nearer of
+  its north and south edges before legalization,
+* every net that crosses a bank north to south gets one strong driver, and
+  the channel's placement blockage starts east of u_bank3's north pins
+  (x 84.7 um).
+
+The channel then has no overflow, and 61 tracks remain in spots of one or
+two tracks around port 3's queue macro in the band. The record of these runs
+is runs/top_first_global_route.rst.
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +487,9 @@ runs/top_first_global_route.rst.
      - Decision
    * - north band
      - 60
-     - at most 33% of any layer, 24 tracks of overflow in spots at the
-       crossbars
-     - kept at 60 um
+     - at most 34% of any layer, 61 tracks of overflow in spots around
+       port 3's queue macro
+     - kept at 60 um, since the spots come from placement, not height
    * - strip under u_bank2
      - 25
      - at most 18% of any layer
@@ -480,7 +497,7 @@ runs/top_first_global_route.rst.
        controller's outline)
    * - channels between banks
      - 10
-     - no overflow after the region and blockage
+     - no overflow after the placement rules above
      - kept at 10 um
 
 Pins
