@@ -36,3 +36,7 @@ eq_bank = python3 tools/eqcheck_job.py --synth "$(SYNTH)" --prove "$(EQ_RUN)" --
 	--work $(BANK_RESULTS)/eq $(foreach lib,$(EQ_LIBS) $(BANK_MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib),--lib $(lib)) \
 	--remove-port scan_out --const scan_en=0 \
 	--clock core_clk --ignore-cell TAPCELL_ASAP7_75t_R $(BANK_SOURCE_COPIES)
+
+# Own simulations
+SCAN_SIM_RUN = $(SIM) sim -nospecify --threads 4 --seed 1 --top $(SCAN_SIM_TOP) -f
+XCHECK_SIM_RUN = $(SIM) sim --threads 4 --seed 1 --top $(XCHECK_SIM_TOP)
