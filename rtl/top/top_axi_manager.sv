@@ -122,6 +122,13 @@ module top_axi_manager (
     end
     if (consume_w) begin
       axi_wdata <= flit_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else if (consume_w) begin
       axi_wlast <= w_flits_left == 3'd1;
     end
   end

@@ -223,8 +223,10 @@ module top_requester_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      rsp_error <= 1'b0;
     end else begin
       rsp_valid <= response_valid;
+      rsp_error <= response_valid & response_error;
     end
   end
 
@@ -236,7 +238,6 @@ module top_requester_port #(
   );
 
   always_ff @(posedge response_clock) begin
-    rsp_error <= response_error;
     rsp_data  <= response_data;
     rsp_tag   <= response_tag;
   end
