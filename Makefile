@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/ordesa_llc.mk
 include tb/bench.mk
 include model/model.mk
+include tests/tests.mk
 
 LEVELS := llc_bank ordesa_llc
 SIGNOFF_JOBS ?= 8
