@@ -20,8 +20,8 @@ CI_DIR := build/ci
 .PHONY: ci function early targets docs reference-model lock
 
 # Checks run on every landing
-ci: lock docs reference-model function ci-llc_bank early targets
-	@echo "ci: 7 passed, 0 failed"
+ci: lock docs reference-model function xcheck ci-llc_bank scan-shift-llc_bank early targets
+	@echo "ci: 9 passed, 0 failed"
 
 lock:
 	signoff lock
