@@ -40,3 +40,6 @@ eq_bank = python3 tools/eqcheck_job.py --synth "$(SYNTH)" --prove "$(EQ_RUN)" --
 # Own simulations
 SCAN_SIM_RUN = $(SIM) sim -nospecify --threads 4 --seed 1 --top $(SCAN_SIM_TOP) -f
 XCHECK_SIM_RUN = $(SIM) sim --threads 4 --seed 1 --top $(XCHECK_SIM_TOP)
+
+# Procedures for the layout tool's own commands, read by the layout scripts
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
