@@ -724,8 +724,16 @@ module bank_control #(
   always_comb begin
     s4_merge_row = s4_line_row;
     s4_merge_check = s4_line_check;
-    s4_merge_row[64 * s4_word[0] +: 64] = s4_stored;
-    s4_merge_check[8 * s4_word +: 8] = s4_new_byte;
+    for (int h = 0; h < 2; h++) begin
+      if (s4_word[0] == 1'(h)) begin
+        s4_merge_row[64 * h +: 64] = s4_stored;
+      end
+    end
+    for (int w = 0; w < 8; w++) begin
+      if (s4_word == 3'(w)) begin
+        s4_merge_check[8 * w +: 8] = s4_new_byte;
+      end
+    end
   end
 
   // Keep the last merged rows for the lookup one slot behind

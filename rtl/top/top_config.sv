@@ -116,11 +116,13 @@ module top_config (
       budget_period <= 16'd256;
       inject        <= '0;
     end else if (apply) begin
-      if (select_way_mask) begin
-        way_mask[8*captured_offset[2:0]+:8] <= captured_data[7:0];
-      end
-      if (select_budget) begin
-        budget[8*captured_offset[2:0]+:8] <= captured_data[7:0];
+      for (int r = 0; r < 8; r++) begin
+        if (select_way_mask && captured_offset[2:0] == 3'(r)) begin
+          way_mask[8*r+:8] <= captured_data[7:0];
+        end
+        if (select_budget && captured_offset[2:0] == 3'(r)) begin
+          budget[8*r+:8] <= captured_data[7:0];
+        end
       end
       if (select_period) begin
         budget_period <= captured_data;

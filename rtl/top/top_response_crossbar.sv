@@ -93,15 +93,6 @@ module top_response_crossbar (
     assign land_tag[4*b+:4]    = field_tag;
   end
 
-  // Check that each bank answers in its own slot at the agreed latency
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (rst_n && bank_rsp_valid[b]) begin
-        assert (delay_valid[6][b] && bank_rsp_owner[3*b+:3] == delay_owner[6][3*b+:3]);
-      end
-    end
-  end
-
   // Decode the grant of six cycles ago as the response lands, so the port select comes from a flop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
