@@ -114,3 +114,56 @@ define bank_stage
 	@grep -E "^(Floorplan|Utilization|Macros|Supplies|Constraints|Scan|Timing|Vt mix|Saved)" $(BANK_RESULTS)/$(1).log || true
 endef
 
+
+# Clock tree, routing and finish of the bank
+.PHONY: cts-llc_bank route-llc_bank final-llc_bank views-llc_bank
+
+cts-llc_bank: $(BANK_RESULTS)/cts.odb
+route-llc_bank: $(BANK_RESULTS)/route.odb
+final-llc_bank: $(BANK_RESULTS)/final.gds
+
+$(BANK_RESULTS)/cts.odb: $(BANK_RESULTS)/place.odb flow/llc_bank/clock.tcl
+	$(call bank_stage,clock)
+
+$(BANK_RESULTS)/route.odb: $(BANK_RESULTS)/cts.odb flow/llc_bank/route.tcl
+	$(call bank_stage,route)
+
+$(BANK_RESULTS)/final.odb $(BANK_RESULTS)/final.def &: $(BANK_RESULTS)/route.odb flow/llc_bank/finish.tcl
+	$(call bank_stage,finish)
+
+# Merge the cells' layouts into the routed bank
+# The SRAMs have no layout in the kit and stay empty cells. KLayout finds the
+# LEF files of a technology file relative to the DEF, so a copy with full
+# paths is made for the run.
+BANK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(BANK_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+BANK_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_RESULTS)/final.gds: $(BANK_RESULTS)/final.def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(BANK_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BANK_RESULTS)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=llc_bank -rd in_def=$< -rd in_files="$(BANK_CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BANK_RESULTS)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BANK_RESULTS)/gds.log 2>&1 || { tail -20 $(BANK_RESULTS)/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $(BANK_RESULTS)/gds.log || true
+
+# Views of the routed bank for the top: LEF and a timing view per corner
+# They stand in a folder of their own, because the placed abstract keeps the
+# same file names for the top's early runs.
+BANK_ROUTED := $(BANK_RESULTS)/routed
+BANK_ROUTED_VIEWS := $(BANK_ROUTED)/llc_bank.lef $(foreach corner,slow typical fast,$(BANK_ROUTED)/llc_bank_$(corner).lib)
+
+views-llc_bank: $(BANK_ROUTED_VIEWS)
+
+$(BANK_ROUTED_VIEWS) &: $(BANK_RESULTS)/final.odb flow/llc_bank/views.tcl
+	@mkdir -p $(BANK_ROUTED)
+	@echo "Writing the llc_bank views from the routed layout"
+	$(call bank_routed_view,slow,SS)
+	$(call bank_routed_view,typical,TT)
+	$(call bank_routed_view,fast,FF)
+
+define bank_routed_view
+	VIEW_NAME=$(1) FLOW_CORNER=$(2) VIEWS_DIR=$(BANK_ROUTED) $(BANK_ENV) $(PNR_RUN) flow/llc_bank/views.tcl \
+	  > $(BANK_ROUTED)/views_$(1).log 2>&1 || { tail -40 $(BANK_ROUTED)/views_$(1).log; exit 1; }
+	@grep -E "^(Timing|Saved)" $(BANK_ROUTED)/views_$(1).log
+endef

@@ -1,5 +1,10 @@
 # Shared flow procedures
 
+# Read the layout tool's hooks, where the build names them
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Read the kit's views at one corner (SS, TT or FF), three Vt flavours
 proc read_kit_views {macros {corner SS}} {
   set platform $::env(PLATFORM_DIR)
