@@ -76,3 +76,55 @@ define top_stage
 	@$(call check_pnr_log,$(TOP_RESULTS)/$(1).log)
 	@grep -E "^(Floorplan|Utilization|Macros|Supplies|Constraints|Scan|Timing|Congestion|Groups|Saved)" $(TOP_RESULTS)/$(1).log || true
 endef
+
+# Clock tree, routing and finish of the top
+# The stages read the bank's timing views of all three corners from one folder,
+# the placed abstract's by default. Pointing TOP_BANK_VIEWS at the routed bank's
+# folder times the top against those without redoing its placement.
+.PHONY: cts-ordesa_llc route-ordesa_llc final-ordesa_llc
+
+TOP_BANK_VIEWS ?= $(patsubst %/,%,$(dir $(BANK_LIB)))
+TOP_BANK_VIEW_FILES = $(TOP_BANK_VIEWS)/llc_bank.lef $(foreach corner,slow typical fast,$(TOP_BANK_VIEWS)/llc_bank_$(corner).lib)
+TOP_LATE_ENV = $(TOP_ENV) BANK_VIEWS=$(TOP_BANK_VIEWS) BANK_LEF=$(TOP_BANK_VIEWS)/llc_bank.lef
+TOP_LATE_LIB := $(TOP_FLOW_LIB) flow/ordesa_llc/corners.tcl
+
+cts-ordesa_llc: $(TOP_RESULTS)/cts.odb
+route-ordesa_llc: $(TOP_RESULTS)/route.odb
+final-ordesa_llc: $(TOP_RESULTS)/final.gds
+
+$(TOP_RESULTS)/cts.odb: $(TOP_RESULTS)/place.odb $(TOP_BANK_VIEW_FILES) $(TOP_LATE_LIB) flow/ordesa_llc/clock.tcl
+	$(call top_late_stage,clock,cts)
+
+$(TOP_RESULTS)/route.odb: $(TOP_RESULTS)/cts.odb flow/ordesa_llc/route.tcl
+	$(call top_late_stage,route,route)
+
+$(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.def &: $(TOP_RESULTS)/route.odb flow/ordesa_llc/finish.tcl
+	$(call top_late_stage,finish,final)
+
+# Merge the cells' and the routed bank's layouts into the top
+# The register files, and the bank's SRAMs, have no layout in the kit and stay
+# empty cells. The merge needs the bank's own GDS, and stops with a message
+# until it exists.
+BANK_GDS ?= build/flow/llc_bank/final.gds
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/final.def $(wildcard $(BANK_GDS))
+	@test -f $(BANK_GDS) || { echo "The top's GDS waits for the bank's layout, $(BANK_GDS)"; exit 1; }
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS) $(TOP_BANK_VIEWS)/llc_bank.lef,<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_RESULTS)/final_klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ordesa_llc -rd in_def=$< \
+	  -rd in_files="$(TOP_CELL_GDS) $(abspath $(BANK_GDS))" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_RESULTS)/final_klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_RESULTS)/final_gds.log 2>&1 || { tail -20 $(TOP_RESULTS)/final_gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $(TOP_RESULTS)/final_gds.log || true
+
+# Run a late stage's script, with its log named after the stage's results
+define top_late_stage
+	@mkdir -p $(TOP_RESULTS)
+	@echo "Running ordesa_llc $(1)"
+	$(TOP_LATE_ENV) $(PNR_RUN) flow/ordesa_llc/$(1).tcl > $(TOP_RESULTS)/$(2).log 2>&1 || { tail -40 $(TOP_RESULTS)/$(2).log; exit 1; }
+	@$(call check_pnr_log,$(TOP_RESULTS)/$(2).log)
+	@grep -E "^(Ports|Clock:|Timing|Congestion|Routing|Wiring|Constraints|Macros|Supplies|Vt mix|Saved)" $(TOP_RESULTS)/$(2).log || true
+endef
