@@ -180,6 +180,21 @@ bank_messages and bank_pipeline run with ``make model``.
      - Writebacks are always eligible, and are charged only while the
        requester's counter is above 0.
      - Reference model self-test (budgets). ``+test=miss_backpressure``.
+   * - SP-3
+     - medium
+     - Requester 1 owns one way, and requester 2 writes a line that requester
+       1 fetched into that way in every slot it has on the bank. The way
+       holds a pending write almost all the time, and a pending write's way is
+       never a victim, so requester 1's next miss in that set waits for as
+       long as requester 2 keeps writing.
+     - None in the RTL. Taking such a way as a victim would need the pending
+       write to be dropped or moved, which the pipeline can't do within its
+       slot. The miss bound is stated for a requester whose ways hold no line
+       that another requester writes, which is how partitioned safety
+       software uses the cache (shared lines are read-only or live in ways
+       of their own).
+     - Not covered by a run. The condition is part of the miss bound in the
+       interface specification, section Miss latency bound.
    * - MC-1
      - high
      - The offers and the grant are registered, so a grant made before the

@@ -551,9 +551,12 @@ at most 4 x FILL_LINES reads and 4 x FILL_LINES writes are outstanding.
   before AWREADY does not stall.
 * The flits leave the FIFO in order, so a read granted after a writeback
   leaves after that writeback's W beats.
-* axi_rready and axi_bready are high whenever mem_rst_n is high. The
-  mem-to-core FIFO can't fill, because at most 4 x FILL_LINES reads of four
-  beats are outstanding.
+* axi_rready and axi_bready are low while mem_rst_n is low, and stay low
+  after it rises until the memory side runs, once the FIFO handshake of the
+  reset has ended. From then on they are low only while the mem-to-core
+  FIFOs lack room for a beat, which never happens in operation, because at
+  most 4 x FILL_LINES reads of four beats are outstanding. While the memory
+  side drops the R and B beats of a core reset, both are high.
 * R beats of different IDs may interleave. Beats of one ID arrive in order.
 * An R beat with a nonzero axi_rresp marks the whole refill as failed. The
   line is not installed and the miss is answered with rsp_error.
