@@ -104,13 +104,16 @@ proc check_vt_mix {limit_pct} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
     incr total
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
   }
-  set pct [expr {$total ? 100.0 * $slvt / $total : 0.0}]
+  if {!$total} {
+    error "no logic cell to count for the Vt mix"
+  }
+  set pct [expr {100.0 * $slvt / $total}]
   puts [format "Vt mix: %d of %d cells SLVT (%.1f%%, limit %.1f%%)" $slvt $total $pct $limit_pct]
   if {$pct > $limit_pct} {
     error "SLVT share [format %.1f $pct]% is over $limit_pct%"

@@ -5,7 +5,9 @@ load_stage $top ""
 
 # Size the core from the synthesized area
 # The height holds two data macros stacked with a 3.5 um channel above and
-# below, so only the width follows from the starting utilization.
+# below and two rows between them, so only the width follows from the
+# starting utilization. Abutted, the upper macro's lowest pin stood 48 nm
+# from the lower macro's M4 obstruction, inside the wide-metal spacing.
 set utilization 0.53
 set row_height 0.27
 set site_width 0.054
@@ -19,7 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_height [expr {ceil((2 * $data_height + 2 * 3.5) / $row_height) * $row_height}]
+set data_gap [expr {2 * $row_height}]
+set core_height [expr {ceil((2 * $data_height + $data_gap + 2 * 3.5) / $row_height) * $row_height}]
 set core_width [expr {ceil($synth_area / $utilization / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
@@ -37,13 +40,13 @@ set core_x0 $die_margin
 set core_y0 $die_margin
 set core_x1 [expr {$die_margin + $core_width}]
 set core_y1 [expr {$die_margin + $core_height}]
-set data_y0 [expr {$core_y0 + ($core_height - 2 * $data_height) / 2}]
+set data_y0 [expr {$core_y0 + ($core_height - 2 * $data_height - $data_gap) / 2}]
 set data_macros [instances_of fakeram_256x128]
 if {[llength $data_macros] != 4} {
   error "Floorplan: expected 4 data macros, found [llength $data_macros]"
 }
 foreach inst $data_macros column {west west east east} level {0 1 0 1} {
-  set y [expr {$data_y0 + $level * $data_height}]
+  set y [expr {$data_y0 + $level * ($data_height + $data_gap)}]
   if {$column eq "west"} {
     place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation MY
   } else {

@@ -5,7 +5,7 @@ source $flow_dir/lib/common.tcl
 source $flow_dir/lib/checks.tcl
 set top llc_bank
 set macros {fakeram_256x128 fakeram_256x64 fakeram_32x46}
-set_thread_count 4
+set_thread_count 8
 
 # Read the slow and fast views
 set platform $::env(PLATFORM_DIR)
