@@ -6,6 +6,7 @@ endif
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_PERIOD ?= 1111
+PICTURE_RUN ?= openroad -no_init -threads 4 -exit
 export PLATFORM_DIR
 
 # Bank sources and results
@@ -167,3 +168,11 @@ define bank_routed_view
 	  > $(BANK_ROUTED)/views_$(1).log 2>&1 || { tail -40 $(BANK_ROUTED)/views_$(1).log; exit 1; }
 	@grep -E "^(Timing|Saved)" $(BANK_ROUTED)/views_$(1).log
 endef
+
+# Draw the routed bank from its DEF
+.PHONY: picture-llc_bank
+picture-llc_bank: $(BANK_RESULTS)/llc_bank_final.png
+
+$(BANK_RESULTS)/llc_bank_final.png: $(BANK_RESULTS)/final.def flow/llc_bank/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_RESULTS=$(BANK_RESULTS) QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/llc_bank/picture.tcl \
+	  > $(BANK_RESULTS)/picture.log 2>&1 || { tail -20 $(BANK_RESULTS)/picture.log; exit 1; }

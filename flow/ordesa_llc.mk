@@ -6,15 +6,16 @@ endif
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_PERIOD ?= 1111
-PICTURE_RUN ?= openroad -no_init -threads 4 -exit
 
 # Top inputs and results
-# The bank enters as its hardened views, written by the bank's own run.
+# The bank enters as the views of its routed layout, written by the bank's
+# own run. BANK_LEF and BANK_LIB can name the placed abstract instead
+# (build/flow/llc_bank), for an early look at the top.
 TOP_NETLIST ?= build/synth/ordesa_llc/ordesa_llc.v
 TOP_SDC := constraints/ordesa_llc.func.sdc
 TOP_RESULTS ?= build/flow/ordesa_llc
-BANK_LEF ?= build/flow/llc_bank/llc_bank.lef
-BANK_LIB ?= build/flow/llc_bank/llc_bank_slow.lib
+BANK_LEF ?= build/flow/llc_bank/routed/llc_bank.lef
+BANK_LIB ?= build/flow/llc_bank/routed/llc_bank_slow.lib
 TOP_FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/ordesa_llc/setup.tcl flow/ordesa_llc/regions.tcl
 TOP_ENV = FLOW_NETLIST=$(TOP_NETLIST) FLOW_RESULTS=$(TOP_RESULTS) FLOW_SDC=$(TOP_SDC) CORE_PERIOD=$(FLOW_PERIOD) \
   BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -27,7 +28,7 @@ TOP_CHECK = python3 scripts/check_targets.py top --platform $(PLATFORM_DIR) \
 floorplan-ordesa_llc: $(TOP_RESULTS)/floorplan.odb
 place-ordesa_llc: $(TOP_RESULTS)/place.odb
 groute-ordesa_llc: $(TOP_RESULTS)/groute.odb
-picture-ordesa_llc: $(TOP_RESULTS)/ordesa_llc.png
+picture-ordesa_llc: $(TOP_RESULTS)/ordesa_llc_groute.png $(TOP_RESULTS)/ordesa_llc_final.png
 
 # Floorplan, macros, pins, scan swap and power grid
 $(TOP_RESULTS)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) constraints/ordesa_llc.sdc $(BANK_LEF) $(BANK_LIB) \
@@ -44,9 +45,13 @@ $(TOP_RESULTS)/groute.odb: $(TOP_RESULTS)/place.odb flow/ordesa_llc/groute.tcl f
 	@cat $(TOP_RESULTS)/regions.rpt
 
 # Draw the layout from the DEF, since the picture tool can't read the router's database
-$(TOP_RESULTS)/ordesa_llc.png: $(TOP_RESULTS)/groute.odb flow/ordesa_llc/picture.tcl
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/ordesa_llc/picture.tcl \
-	  > $(TOP_RESULTS)/picture.log 2>&1 || { tail -20 $(TOP_RESULTS)/picture.log; exit 1; }
+$(TOP_RESULTS)/ordesa_llc_groute.png: $(TOP_RESULTS)/groute.odb flow/ordesa_llc/picture.tcl
+	$(TOP_ENV) PICTURE_STAGE=groute QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/ordesa_llc/picture.tcl \
+	  > $(TOP_RESULTS)/picture_groute.log 2>&1 || { tail -20 $(TOP_RESULTS)/picture_groute.log; exit 1; }
+
+$(TOP_RESULTS)/ordesa_llc_final.png: $(TOP_RESULTS)/final.odb flow/ordesa_llc/picture.tcl
+	$(TOP_LATE_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/ordesa_llc/picture.tcl \
+	  > $(TOP_RESULTS)/picture_final.log 2>&1 || { tail -20 $(TOP_RESULTS)/picture_final.log; exit 1; }
 
 # Hold the placed top to its floorplan and scan targets
 targets-ordesa_llc: $(TOP_RESULTS)/place.odb
@@ -78,9 +83,8 @@ define top_stage
 endef
 
 # Clock tree, routing and finish of the top
-# The stages read the bank's timing views of all three corners from one folder,
-# the placed abstract's by default. Pointing TOP_BANK_VIEWS at the routed bank's
-# folder times the top against those without redoing its placement.
+# The stages read the bank's timing views of all three corners from the
+# folder of BANK_LIB.
 .PHONY: cts-ordesa_llc route-ordesa_llc final-ordesa_llc
 
 TOP_BANK_VIEWS ?= $(patsubst %/,%,$(dir $(BANK_LIB)))
@@ -127,4 +131,35 @@ define top_late_stage
 	$(TOP_LATE_ENV) $(PNR_RUN) flow/ordesa_llc/$(1).tcl > $(TOP_RESULTS)/$(2).log 2>&1 || { tail -40 $(TOP_RESULTS)/$(2).log; exit 1; }
 	@$(call check_pnr_log,$(TOP_RESULTS)/$(2).log)
 	@grep -E "^(Ports|Clock:|Timing|Congestion|Routing|Wiring|Constraints|Macros|Supplies|Vt mix|Saved)" $(TOP_RESULTS)/$(2).log || true
+endef
+
+# Write the supply feed points of both levels from the top's grid
+# The bank's sign-off feeds its M6 pins where the top's M7 straps cross them,
+# at u_bank0's place, and the top's feeds its M7 straps where the chip's
+# straps above cross them, so the points follow the top's floorplan.
+.PHONY: power-sources
+power-sources: $(TOP_RESULTS)/floorplan.odb $(BANK_LEF)
+	python3 scripts/power_sources.py bank --top-def $(TOP_RESULTS)/floorplan.def --bank-lef $(BANK_LEF) \
+	  --out signoff/llc_bank.power.toml
+	python3 scripts/power_sources.py top --top-def $(TOP_RESULTS)/floorplan.def --out signoff/ordesa_llc.power.toml
+
+# Hand-off views of the routed top: LEF, a timing view per corner and the SDC
+# as read, beside the GDS, netlist and SPEF of the finish stage
+.PHONY: views-ordesa_llc
+TOP_VIEWS := $(TOP_RESULTS)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/ordesa_llc.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/ordesa_llc_$(corner).lib)
+
+views-ordesa_llc: $(TOP_VIEW_FILES) $(TOP_RESULTS)/final.gds
+
+$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/final.odb flow/ordesa_llc/views.tcl
+	@mkdir -p $(TOP_VIEWS)
+	@echo "Writing the ordesa_llc views from the routed layout"
+	$(call top_view,slow,SS)
+	$(call top_view,typical,TT)
+	$(call top_view,fast,FF)
+
+define top_view
+	VIEW_NAME=$(1) FLOW_CORNER=$(2) VIEWS_DIR=$(TOP_VIEWS) $(TOP_LATE_ENV) $(PNR_RUN) flow/ordesa_llc/views.tcl \
+	  > $(TOP_VIEWS)/views_$(1).log 2>&1 || { tail -40 $(TOP_VIEWS)/views_$(1).log; exit 1; }
+	@grep -E "^(Timing|Saved)" $(TOP_VIEWS)/views_$(1).log
 endef

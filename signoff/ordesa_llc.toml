@@ -1,7 +1,13 @@
 # Top-level sign-off
-include = "signoff/ordesa_llc.limits.toml"
+# The supply feed points are generated from the floorplan (make power-sources)
+include = ["signoff/ordesa_llc.limits.toml", "signoff/ordesa_llc.power.toml"]
 design = "design.json"
 patience = 3
+
+# The routed bank's views; CI's early check names the placed abstract's
+# folder instead (-D bank_views=build/flow/llc_bank)
+[vars]
+bank_views = "build/flow/llc_bank/routed"
 
 [files]
 synth = "build/synth/ordesa_llc/ordesa_llc.v"
@@ -53,9 +59,9 @@ model = ["models/fakeram_32x46.v"]
 # Bank partition, hardened by its own run
 [[macro]]
 name = "llc_bank"
-lef = "build/flow/llc_bank/llc_bank.lef"
+lef = "$bank_views/llc_bank.lef"
 gds = "build/flow/llc_bank/final.gds"
-lib = { slow = "build/flow/llc_bank/llc_bank_slow.lib", fast = "build/flow/llc_bank/llc_bank_fast.lib", typical = "build/flow/llc_bank/llc_bank_typical.lib" }
+lib = { slow = "$bank_views/llc_bank_slow.lib", fast = "$bank_views/llc_bank_fast.lib", typical = "$bank_views/llc_bank_typical.lib" }
 
 # Scan chains
 [[inserted]]

@@ -98,8 +98,40 @@ proc report_register_latency {clock corner} {
     }
   }
   set count [llength $arrivals]
+  if {!$count} {
+    error "no register of $clock has an arrival at the $corner corner"
+  }
   set sorted [lsort -real $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
   puts [format "Clock: %s, %s corner, %d registers, latency mean %.1f ps, min %.1f ps, max %.1f ps, spread %.1f ps" \
     $clock $corner $count $mean [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  return $mean
+}
+
+# Late arrival of a pin's rising clock edge at one corner, in ps
+proc clock_arrival {clock pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock arrival at $pin: $text"
+  }
+  return $late
+}
+
+# Middle of a bank's register latencies, from its view's clock tree arcs
+# The view gives the earliest and latest register by min_clock_tree_path and
+# max_clock_tree_path. Centring that range on the top's registers keeps the
+# worst skew either way smallest. The middle entry of each table is taken.
+proc bank_latency_middle {view} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set latencies {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(\[^)\]*\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> values]} {
+      error "no $kind arc in $view"
+    }
+    set table [split $values ,]
+    lappend latencies [lindex $table [expr {[llength $table] / 2}]]
+  }
+  return [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
 }

@@ -12,8 +12,9 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 read_lef $::env(BANK_LEF)
-read_def $results/groute.def
+set stage $::env(PICTURE_STAGE)
+read_def $results/$stage.def
 
-# Draw the placed cells, macros, banks and pins, with the supply grid hidden
+# Draw the cells, macros, banks, pins and wires, with the supply grid hidden
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $results/ordesa_llc.png
+  $results/ordesa_llc_$stage.png

@@ -18,8 +18,8 @@ proc on_track {value} {
 # The side named is where the outside lies: a north or south edge takes a
 # vertical layer, a west or east edge a horizontal one.
 set pin_length 0.4
-proc place_row {names layer outside fixed start pitch} {
-  set inset [expr {$::pin_length / 2.0}]
+proc place_row {names layer outside fixed start pitch {gap 0.0}} {
+  set inset [expr {$::pin_length / 2.0 + $gap}]
   set along $start
   foreach name $names {
     if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
@@ -59,6 +59,11 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 # AW and AR on the notch's north edge, next to the notch corner, facing the notch
+# The router counts the notch as an obstruction, so a pin that touches its
+# edge breaks the end-of-line and spacing rules there and stops the router
+# early. The notch's pins stand 96 nm inside the edge, beyond the 72 nm that
+# the spacing table asks of a wide shape.
+set notch_gap 0.096
 set notch_pitch 0.480
 set names {axi_awvalid axi_awready}
 lappend names {*}[bus_bits axi_awid 0 4] {*}[bus_bits axi_awaddr 0 32] {*}[bus_bits axi_awlen 0 8]
@@ -66,18 +71,18 @@ lappend names {*}[bus_bits axi_awsize 0 3] {*}[bus_bits axi_awburst 0 2]
 lappend names axi_arvalid axi_arready
 lappend names {*}[bus_bits axi_arid 0 4] {*}[bus_bits axi_araddr 0 32] {*}[bus_bits axi_arlen 0 8]
 lappend names {*}[bus_bits axi_arsize 0 3] {*}[bus_bits axi_arburst 0 2]
-place_row $names M5 south $notch_y [on_track [expr {$notch_x + 2}]] $notch_pitch
+place_row $names M5 south $notch_y [on_track [expr {$notch_x + 2}]] $notch_pitch $notch_gap
 
 # W beside the core-to-mem FIFO pair, R and B beside the mem-to-core pair
 set west_notch_pitch 0.288
 set names {axi_wvalid axi_wready axi_wlast}
 lappend names {*}[bus_bits axi_wstrb 0 16] {*}[bus_bits axi_wdata 0 128]
-place_row $names M4 east $notch_x [on_track [expr {[dict get $fifo_rows core_clk] - 2}]] $west_notch_pitch
+place_row $names M4 east $notch_x [on_track [expr {[dict get $fifo_rows core_clk] - 2}]] $west_notch_pitch $notch_gap
 set names {axi_bvalid axi_bready}
 lappend names {*}[bus_bits axi_bid 0 4] {*}[bus_bits axi_bresp 0 2]
 lappend names axi_rvalid axi_rready axi_rlast
 lappend names {*}[bus_bits axi_rid 0 4] {*}[bus_bits axi_rresp 0 2] {*}[bus_bits axi_rdata 0 128]
-place_row $names M4 east $notch_x [on_track [expr {[dict get $fifo_rows mem_clk] - 6}]] $west_notch_pitch
+place_row $names M4 east $notch_x [on_track [expr {[dict get $fifo_rows mem_clk] - 6}]] $west_notch_pitch $notch_gap
 
 # Core clock, reset and scan on the west edge of the band
 # The top's mem chain (bit 4) enters with mem_clk in the south strip.
