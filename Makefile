@@ -45,9 +45,50 @@ function:
 # Constraints at each level, on the placed bank and the synthesized top
 early: place-llc_bank abstract-llc_bank synth-ordesa_llc
 	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) --early $(BANK_RESULTS)/place.def --out $(CI_DIR)/llc_bank.early
-	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH)/ordesa_llc.v --out $(CI_DIR)/ordesa_llc.early
+	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) -D bank_views=$(BANK_RESULTS) --early $(TOP_SYNTH)/ordesa_llc.v --out $(CI_DIR)/ordesa_llc.early
 
 # Floorplan and scan targets of the placed bank, and the check seen to fail
 targets: place-llc_bank targets-bad-input
 	python3 scripts/check_targets.py bank --platform $(PLATFORM_DIR) --def $(BANK_RESULTS)/place.def \
 	  --flow-script flow/llc_bank/place.tcl --netlist $(BANK_NETLIST) --chains
+
+# Rebuild every level to GDS and sign it off
+# This runs outside CI, from a clean checkout, and takes about two hours on
+# 8 cores. Each step runs even when one before it failed, and the summary
+# names every failure. A level passes only on SIGNOFF PASS, and its whole
+# sign-off writes build/signoff/NAME.
+SIGNOFF_STEPS := power-sources-current signoff-llc_bank signoff-ordesa_llc scan-shift-llc_bank \
+  scan-shift-ordesa_llc scan-shift-bad xcheck xcheck-bad flat-timing flat-timing-bad-input targets \
+  targets-ordesa_llc
+.PHONY: signoff signoff-llc_bank signoff-ordesa_llc power-sources-current views
+
+signoff: views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+views: final-llc_bank views-llc_bank final-ordesa_llc views-ordesa_llc picture-llc_bank picture-ordesa_llc
+
+signoff-llc_bank: final-llc_bank
+	@mkdir -p build/signoff
+	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) | tee build/signoff/llc_bank.log
+	@grep -q "^SIGNOFF PASS" build/signoff/llc_bank.log
+
+signoff-ordesa_llc: final-ordesa_llc views-llc_bank
+	@mkdir -p build/signoff
+	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) | tee build/signoff/ordesa_llc.log
+	@grep -q "^SIGNOFF PASS" build/signoff/ordesa_llc.log
+
+# Fail when the committed feed points no longer match the top's floorplan
+power-sources-current: $(TOP_RESULTS)/floorplan.odb $(BANK_LEF)
+	@mkdir -p build/power
+	python3 scripts/power_sources.py bank --top-def $(TOP_RESULTS)/floorplan.def --bank-lef $(BANK_LEF) \
+	  --out build/power/llc_bank.power.toml
+	python3 scripts/power_sources.py top --top-def $(TOP_RESULTS)/floorplan.def --out build/power/ordesa_llc.power.toml
+	cmp build/power/llc_bank.power.toml signoff/llc_bank.power.toml
+	cmp build/power/ordesa_llc.power.toml signoff/ordesa_llc.power.toml
