@@ -10,6 +10,7 @@ include flow/ordesa_llc.mk
 include tb/bench.mk
 include model/model.mk
 include tests/tests.mk
+include flow/flat.mk
 
 LEVELS := llc_bank ordesa_llc
 SIGNOFF_JOBS ?= 8
