@@ -63,6 +63,51 @@ lef = "$bank_views/llc_bank.lef"
 gds = "build/flow/llc_bank/final.gds"
 lib = { slow = "$bank_views/llc_bank_slow.lib", fast = "$bank_views/llc_bank_fast.lib", typical = "$bank_views/llc_bank_typical.lib" }
 
+# Fixed AXI burst fields and the request address below the word
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_arlen", "axi_arsize", "axi_arburst", "axi_wstrb"]
+reason = "every burst is a whole line of four 16-byte INCR beats with every byte written (interface specification, section AXI manager)"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[32]", "req_addr[33]", "req_addr[34]", "req_addr[64]", "req_addr[65]", "req_addr[66]", "req_addr[96]", "req_addr[97]", "req_addr[98]", "req_addr[128]", "req_addr[129]", "req_addr[130]", "req_addr[160]", "req_addr[161]", "req_addr[162]", "req_addr[192]", "req_addr[193]", "req_addr[194]", "req_addr[224]", "req_addr[225]", "req_addr[226]"]
+reason = "a request is a 64-bit access at an 8-byte-aligned address, so req_addr[2:0] of each port is ignored (interface specification, section Requests and responses)"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.clear_request", "u_reset_control.clear_ack", "u_reset_control.mem_waiting"]
+reason = "the request and acknowledge of the FIFO clear after a reset of one domain, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*fifo.u_write_pointer.gray", "u_*fifo.u_read_pointer.gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, bounded by the shorter period in the SDC"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_response_fifo.storage", "u_refill_info_fifo.storage"]
+reason = "FIFO words read only below the synchronized write pointer, written at least two cycles before"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n"]
+to = ["u_reset_control.u_core_reset_sync.sync_stage1", "u_reset_control.u_mem_reset_sync.sync_stage1"]
+reason = "each reset pin enters its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_port[*].u_port.accept_read_q", "g_port[*].u_port.data_beat_pending", "g_port[*].u_port.queue_write_q", "g_port[*].u_port.ready_q", "g_port[*].u_port.u_queue.u_macro"]
+reason = "the pin holds req_ready low at once (interface specification, section Requests and responses), so it gates the accept of each port. A capture that its fall upsets is cleared by the synchronized reset two cycles later, and at its rise ready_q is still low, so nothing is accepted"
+
+[[crossing]]
+scheme = "other"
+from = ["mem_rst_n"]
+to = ["u_axi_manager.ar_outstanding", "u_axi_manager.aw_outstanding", "u_axi_manager.r_info_write", "u_axi_manager.b_write", "u_refill_fifo.u_write_pointer.base_advance", "u_refill_fifo.u_low.u_macro", "u_refill_fifo.u_high.u_macro"]
+reason = "the pin holds the AXI VALIDs, RREADY and BREADY low at once (interface specification, section AXI manager), so it gates each handshake. A capture that its fall upsets is cleared by the synchronized reset two cycles later, and at its rise the registered VALIDs and READYs are still low"
+
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }

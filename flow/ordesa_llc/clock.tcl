@@ -179,7 +179,7 @@ set fill_buffers [get_cells fill_split*]
 set_dont_touch $fill_buffers
 
 # Repair setup, then hold with margin
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 move_off_banks $macro_halo

@@ -5,6 +5,17 @@ set ::clock_tree_built 1
 load_stage ordesa_llc route
 set_propagated_clock [all_clocks]
 
+# Drop the placement regions
+# They only guided placement. The DEF writes them as fences, and repair
+# buffers that stand inside one then read back as misplaced.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Fill every row
 # Fillers alone, because decap cells added after routing can break spacing
 # to the wires above them.

@@ -51,7 +51,7 @@ global_route -start_incremental
 set crossings [hold_bank_crossings BUFx12f_ASAP7_75t_R]
 set fill_buffers [get_cells fill_split*]
 set_dont_touch $fill_buffers
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
 move_off_banks $macro_halo
