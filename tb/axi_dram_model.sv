@@ -240,6 +240,19 @@ module axi_dram_model
                             axi_awvalid, axi_wvalid, axi_arvalid));
   end
 
+  // Check R and B READY: low while the mem reset pin is low, and equal in
+  // every cycle, since one rule governs both
+  always @(posedge mem_clk or negedge mem_clk) begin
+    if (!mem_rst_n && (axi_rready !== 1'b0 || axi_bready !== 1'b0))
+      dram_report($sformatf("AXI RREADY %b BREADY %b while mem_rst_n is low", axi_rready, axi_bready));
+  end
+
+  always @(posedge mem_clk) begin
+    if (mem_rst_n && axi_rready !== axi_bready)
+      dram_report($sformatf("AXI RREADY %b and BREADY %b differ in mem_clk cycle %0d",
+                            axi_rready, axi_bready, mem_cycle));
+  end
+
   always @(posedge mem_clk) begin
     mem_cycle++;
     if (!mem_rst_n) begin
@@ -312,6 +325,8 @@ module axi_dram_model
           dram_report($sformatf("AXI AW for line %08h while a read of that line is open", axi_awaddr));
         if (line_write_open(axi_awaddr))
           dram_report($sformatf("AXI AW for line %08h while another writeback of it is open", axi_awaddr));
+        if (!dram_line_written.exists(axi_awaddr[31:6]))
+          dram_report($sformatf("AXI AW for line %08h, which no write has reached", axi_awaddr));
         command.epoch = dram_epoch;
         if (dram_writes_by_line.exists(axi_awaddr[31:6]))
           dram_writes_by_line[axi_awaddr[31:6]]++;

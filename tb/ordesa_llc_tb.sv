@@ -586,6 +586,8 @@ module ordesa_llc_tb;
 
     // Apply writes and take read expectations in acceptance order
     if (!request.config_packet) begin
+      if (request.write)
+        dram_line_written[line_of(request.addr)] = 1;
       if (request.write && request.expect_error != EXPECT_ERROR) begin
         if (request.wstrb == 8'hFF)
           unknown_word[index] = 0;
@@ -1287,6 +1289,7 @@ module ordesa_llc_tb;
 
     // Bank protocol cases
     dram_profile(100, 4, 0, 4, 0, 0, 0);
+    shared_way_pairs();
     case_same_line_two_writes();
     case_read_after_write_forward();
     case_refill_tag_copy();
@@ -1298,7 +1301,9 @@ module ordesa_llc_tb;
     case_miss_on_victim_line();
     case_victim_made_dirty();
     case_victim_with_pending_write();
+    pending_write_every_way();
     case_miss_during_writeback();
+    two_writes_one_quarter();
   endtask
 
   // Check that two writes were popped in the slots they were timed for
@@ -1761,6 +1766,114 @@ module ordesa_llc_tb;
     wait_all_idle();
   endtask
 
+  // Every requester's pending-write entry meets a miss into every way: the
+  // way masks are rotated, and the miss comes five slots after the write,
+  // when only the entry itself marks the way
+  task automatic pending_write_every_way();
+    for (int rotation = 0; rotation < REQUESTERS; rotation++) begin
+      progress($sformatf("pending writes in every way, way masks rotated by %0d", rotation));
+      set_way_masks(rotation);
+      for (int writer = 0; writer < REQUESTERS; writer++) begin
+        bit [31:0] a;
+        bit [31:0] b;
+        bit [63:0] data;
+        int        owner;
+        longint    write_slot;
+        owner = (writer + 5) % REQUESTERS;
+        a = make_addr(19'h01400 + 19'(16 * rotation + 2 * writer), 31, 0, 0);
+        b = make_addr(19'h01401 + 19'(16 * rotation + 2 * writer), 31, 0, 0);
+        data = {32'h9000_0000, 8'(rotation), 8'(writer), 16'h0009};
+        read(owner, a);
+        wait_all_idle();
+        write_slot = next_slot(writer, 0, cycle + 20);
+        timed_write(writer, a, data, 8'hFF, write_slot);
+        timed_read(owner, b, write_slot + 5);
+        check_timed_pops("pending_write_every_way");
+        expect_writeback("pending_write_every_way", a, 1, data);
+        read(writer, a);
+      end
+      wait_all_idle();
+    end
+    set_way_masks(0);
+  endtask
+
+  // Give requester r way r + rotation alone
+  task automatic set_way_masks(int rotation);
+    for (int r = 0; r < REQUESTERS; r++)
+      configure(16'h0100 + 16'(8 * r), 64'(1 << ((r + rotation) % REQUESTERS)));
+    wait_all_idle();
+    for (int r = 0; r < REQUESTERS; r++)
+      mask_union[r] = 8'(1 << ((r + rotation) % REQUESTERS));
+  endtask
+
+  // Two requesters write the two words of one quarter
+  // in adjacent slots, and a third reads the second word while both
+  // pending-write entries hold the line. The word held all ones before, so
+  // an entry that missed the second write shows in the read.
+  function automatic bit [31:0] quarter_line(int bank, int writer, int half);
+    return make_addr(19'h01600 + 19'(2 * writer + half), 16 + 2 * writer + half, bank, 0);
+  endfunction
+
+  task automatic two_writes_one_quarter();
+    progress("two writes in one quarter, every bank, writer and word");
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int writer = 0; writer < REQUESTERS; writer++)
+        for (int half = 0; half < 2; half++)
+          write(writer, word_of(quarter_line(bank, writer, half), 2 * (writer % 4) + half), '1);
+    wait_all_idle();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int writer = 0; writer < REQUESTERS; writer++)
+        for (int half = 0; half < 2; half++) begin
+          bit [31:0] a;
+          int        quarter;
+          longint    t;
+          a = quarter_line(bank, writer, half);
+          quarter = writer % 4;
+          t = next_slot(writer, bank, cycle + 12);
+          timed_write(writer, word_of(a, 2 * quarter + 1 - half), {32'h0A0A_0000, 8'(bank), 8'(writer), 16'(half)},
+                      8'hFF, t);
+          timed_write((writer + 1) % REQUESTERS, word_of(a, 2 * quarter + half), 64'd0, 8'hFF, t + 1);
+          timed_read((writer + 4) % REQUESTERS, word_of(a, 2 * quarter + half), t + 4);
+          check_timed_pops("two_writes_one_quarter");
+        end
+  endtask
+
+  // With every way open to every requester, a miss never
+  // takes the victim of another requester's outstanding miss. Both pointers
+  // of each pair are still 0, so without that rule both would take way 0.
+  task automatic shared_way_pairs();
+    progress("misses of two requesters in one set with every way open");
+    for (int r = 0; r < REQUESTERS; r++) begin
+      mask_union[r] = 8'hFF;
+      configure(16'h0100 + 16'(8 * r), 64'hFF);
+    end
+    wait_all_idle();
+    for (int first = 0; first < REQUESTERS; first++) begin
+      bit [31:0] a;
+      bit [31:0] b;
+      int        second;
+      longint    t;
+      second = (first + 1) % REQUESTERS;
+      a = make_addr(19'h01300 + 19'(2 * first), 12 + first, 0, 0);
+      b = make_addr(19'h01301 + 19'(2 * first), 12 + first, 0, 0);
+
+      // Hold the ARs so that the first miss is outstanding at the second lookup
+      dram_ar_hold = 1;
+      t = next_entry(first, cycle + 12);
+      timed_read(first, a, t);
+      timed_read(second, b, t + 9);
+      wait_cycles(40);
+      dram_ar_hold = 0;
+      check_timed_pops("shared_way_pairs");
+      read(first, b);
+      read(second, a);
+      wait_all_idle();
+      expect_reads("shared_way_pairs", a, 1);
+      expect_reads("shared_way_pairs", b, 1);
+    end
+    set_way_masks(0);
+  endtask
+
   // miss_during_writeback: no AR for a line until its writeback's B
   task automatic case_miss_during_writeback();
     bit [31:0] a;
@@ -1992,18 +2105,171 @@ module ordesa_llc_tb;
     configure(16'h0200, 64'd8);
     configure(16'h0280, 64'd256);
     wait_all_idle();
+    refused_commits();
+  endtask
+
+  // A commit is refused while the shadow leaves one requester without a slot
+  // on one bank. Take each requester out of each bank of the default table in
+  // turn, then put it back.
+  task automatic refused_commits();
+    slot_table_t table_bits;
+    progress("commits refused for a requester missing from a bank");
+    table_bits = default_table();
+    for (int index = 0; index < REQUESTERS * BANKS; index++) begin
+      int bank;
+      int entry;
+      bank = index % BANKS;
+      entry = (index / BANKS + 8 - 2 * bank) % 8;
+      for (int half = 0; half < 2; half++)
+        configure(16'(8 * (entry + 8 * half)),
+                  64'(table_entry(table_bits, entry + 8 * half) & ~(16'hF << (4 * bank))));
+      configure(16'h0080, 64'd0, EXPECT_ERROR);
+      for (int half = 0; half < 2; half++)
+        configure(16'(8 * (entry + 8 * half)), 64'(table_entry(table_bits, entry + 8 * half)));
+    end
+    wait_idle(0);
+  endtask
+
+  function automatic bit [31:0] parity_line(int requester);
+    return make_addr(19'h00A30 + 19'(requester), 16 + requester, 0, 0);
+  endfunction
+
+  // Zeros with the word number in the top byte, and the inverse on the second line
+  function automatic bit [63:0] ecc_pattern(int line, int word);
+    bit [63:0] value;
+    value = {8'(word), 56'd0};
+    return line == 0 ? value : ~value;
+  endfunction
+
+  function automatic bit [31:0] ecc_line(int line, int bank);
+    return make_addr(19'h00A10 + 19'(line), 12 + line, bank, 0);
+  endfunction
+
+  // Single errors in every word of two dirty lines in each bank, read through
+  // the pending-write entries and the array, then written back through both
+  // victim buffers
+  task automatic ecc_dirty_lines();
+    longint t;
+    int     wrong_word;
+    progress("single-bit errors in every word of two dirty lines per bank");
+    configure(16'h0300, 64'hF1);
+    wait_idle(0);
+    for (int w = 0; w < 8; w++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int i = 0; i < 2; i++)
+          write(i, word_of(ecc_line(i, bank), w), ecc_pattern(i, w));
+    wait_all_idle();
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      // Read words of a quarter from the pending-write entry before its write-back
+      t = next_slot(0, bank, cycle + 12);
+      timed_write(0, word_of(ecc_line(0, bank), 7), ecc_pattern(0, 7), 8'hFF, t);
+      timed_read(2, word_of(ecc_line(0, bank), 6), t + 2);
+      timed_read(4, word_of(ecc_line(0, bank), 7), t + 4);
+      check_timed_pops("single errors through the pending-write entry");
+    end
+
+    // Read every word from the array
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int w = 0; w < 8; w++)
+        for (int i = 0; i < 2; i++)
+          read(2 + i, word_of(ecc_line(i, bank), w));
+    wait_all_idle();
+    configure(16'h0300, 64'h0);
+    wait_idle(0);
+
+    // Evict both lines of a bank in adjacent slots, so that each victim buffer takes one
+    for (int bank = 0; bank < BANKS; bank++) begin
+      t = next_slot(0, bank, cycle + 12);
+      for (int i = 0; i < 2; i++)
+        timed_read(i, make_addr(19'h00A20 + 19'(i), 12 + i, bank, 0), t + i);
+      check_timed_pops("single errors through the victim buffers");
+      for (int i = 0; i < 2; i++) begin
+        expect_writeback("ecc_dirty_lines", ecc_line(i, bank), 1, ecc_pattern(i, 0));
+        wrong_word = -1;
+        for (int w = 0; w < 8; w++)
+          if (dram_read_word(word_index(word_of(ecc_line(i, bank), w))) !== ecc_pattern(i, w))
+            wrong_word = w;
+        if (wrong_word >= 0)
+          fail($sformatf("the writeback of %08h carried %016h in word %0d, not the corrected %016h",
+                         ecc_line(i, bank), dram_read_word(word_index(word_of(ecc_line(i, bank), wrong_word))),
+                         wrong_word, ecc_pattern(i, wrong_word)));
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int w = 0; w < 8; w++)
+        read(5, word_of(ecc_line(w % 2, bank), w));
+    wait_all_idle();
+  endtask
+
+  // Replacement right after reset: requester 7 leaves a line in way 7 of
+  // every set of every bank. Every requester, given all ways, then misses
+  // twice in each set and reads its first line again. Its pointer starts at
+  // way 0 and moves on after each victim, so both its lines stay and the line
+  // in way 7 is never taken. Each set has one requester at a time.
+  task automatic replacement_after_reset();
+    int evicted_set;
+    int evicted_requester;
+    progress("replacement pointers after reset, every set of every bank");
+    set_budgets(255);
+    for (int set = 0; set < 32; set++)
+      for (int bank = 0; bank < BANKS; bank++)
+        read(7, make_addr(19'h01F00, set, bank, 7));
+    wait_all_idle();
+    for (int r = 0; r < REQUESTERS; r++) begin
+      mask_union[r] = 8'hFF;
+      configure(16'h0100 + 16'(8 * r), 64'hFF);
+    end
+    wait_all_idle();
+    for (int step = 0; step < 32; step++) begin
+      for (int r = 0; r < REQUESTERS; r++)
+        for (int access = 0; access < 3 * BANKS; access++)
+          read(r, make_addr((access / BANKS == 1 ? 19'h02100 : 19'h02000) + 19'(r), (4 * r + step) % 32,
+                            access % BANKS, access / BANKS == 2 ? 7 - r : r));
+      wait_all_idle();
+    end
+    set_way_masks(0);
+    set_budgets(8);
+    for (int set = 0; set < 32; set++)
+      for (int bank = 0; bank < BANKS; bank++)
+        read(7, make_addr(19'h01F00, set, bank, 7));
+    wait_all_idle();
+    evicted_set = -1;
+    evicted_requester = -1;
+    for (int index = 0; index < 32 * BANKS * REQUESTERS; index++) begin
+      int set;
+      int bank;
+      int r;
+      set = index / (BANKS * REQUESTERS);
+      bank = index / REQUESTERS % BANKS;
+      r = index % REQUESTERS;
+      if (r == 7 && reads_of(make_addr(19'h01F00, set, bank, 7)) != 1)
+        evicted_set = 4 * set + bank;
+      if (reads_of(make_addr(19'h02000 + 19'(r), set, bank, 0)) != 1)
+        evicted_requester = 128 * r + 4 * set + bank;
+    end
+
+    // Report outside the loop, so that the message is built once
+    if (evicted_set >= 0)
+      fail($sformatf("the line in way 7 of set %0d in bank %0d was evicted by a first miss after reset",
+                     evicted_set / 4, evicted_set % 4));
+    if (evicted_requester >= 0)
+      fail($sformatf("requester %0d's second miss in set %0d of bank %0d evicted its first line",
+                     evicted_requester / 128, evicted_requester % 128 / 4, evicted_requester % 4));
   endtask
 
   task automatic test_ecc_inject();
     bit [31:0] line_a;
     bit [31:0] line_b;
     bit [31:0] line_c;
-    bit [31:0] line_p;
     int        reads_before;
+    int        slverr_before;
+    int        kept_way;
+    int        parity_reads [REQUESTERS];
     line_a = make_addr(19'h00A00, 5, 1, 0);
     line_b = make_addr(19'h00A01, 6, 2, 0);
-    line_c = make_addr(19'h00A02, 7, 3, 0);
-    line_p = make_addr(19'h00A03, 8, 0, 0);
+
+    replacement_after_reset();
 
     // Single error on a refill and on a write hit
     progress("single-bit errors corrected");
@@ -2037,42 +2303,56 @@ module ordesa_llc_tb;
     for (int w = 0; w < 8; w++)
       unknown_word[word_index(line_b | 32'(w << 3))] = 1;
 
-    // SLVERR on a refill (LM-5)
-    progress("SLVERR on a refill");
-    dram_slverr_line = line_c;
-    dram_slverr_on = 1;
-    read(3, line_c | 32'(3 << 3), 0, EXPECT_ERROR);
-    wait_idle(3);
-    dram_slverr_on = 0;
-    if (dram_slverr_sent == 0)
-      fail("the DRAM model sent no SLVERR");
-    reads_before = dram_reads_by_line[line_of(line_c)];
-    read(3, line_c | 32'(3 << 3));
-    read(3, line_c | 32'(6 << 3));
-    wait_idle(3);
-    if (dram_reads_by_line[line_of(line_c)] == reads_before)
-      fail("a refill answered with SLVERR was installed");
+    // SLVERR on a refill (LM-5), in every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      progress($sformatf("SLVERR on a refill in bank %0d", bank));
+      line_c = make_addr(19'h00A02, 7, bank, 0);
+      dram_slverr_line = line_c;
+      dram_slverr_on = 1;
+      slverr_before = dram_slverr_sent;
+      read(3, line_c | 32'(3 << 3), 0, EXPECT_ERROR);
+      wait_idle(3);
+      dram_slverr_on = 0;
+      if (dram_slverr_sent == slverr_before)
+        fail("the DRAM model sent no SLVERR");
+      reads_before = reads_of(line_c);
+      read(3, line_c | 32'(3 << 3));
+      read(3, line_c | 32'(6 << 3));
+      wait_idle(3);
+      if (reads_of(line_c) == reads_before)
+        fail($sformatf("a refill answered with SLVERR was installed in bank %0d", bank));
+    end
 
     case_refill_error_dirty_victim();
 
-    // Tag parity error drops the way
-    progress("tag parity error");
+    ecc_dirty_lines();
+
+    // Tag parity error drops the way, in each way of bank 0
+    progress("tag parity error in every way");
     configure(16'h0300, 64'h14);
     wait_idle(0);
-    read(4, line_p | 32'(4 << 3));
-    wait_idle(4);
+    for (int r = 0; r < REQUESTERS; r++)
+      read(r, parity_line(r) | 32'(4 << 3));
+    wait_all_idle();
     wait_cycles(20);
     configure(16'h0300, 64'h0);
     wait_idle(0);
-    read(4, line_p | 32'(4 << 3), 0, EXPECT_ERROR);
-    wait_idle(4);
-    forget_line(line_of(line_p));
-    reads_before = dram_reads_by_line[line_of(line_p)];
-    read(4, line_p | 32'(4 << 3));
-    read(4, line_p | 32'(1 << 3));
-    wait_idle(4);
-    if (dram_reads_by_line[line_of(line_p)] == reads_before)
-      fail("the way with a tag parity error was not dropped");
+    for (int r = 0; r < REQUESTERS; r++)
+      read(r, parity_line(r) | 32'(4 << 3), 0, EXPECT_ERROR);
+    wait_all_idle();
+    for (int r = 0; r < REQUESTERS; r++) begin
+      forget_line(line_of(parity_line(r)));
+      parity_reads[r] = reads_of(parity_line(r));
+      read(r, parity_line(r) | 32'(4 << 3));
+      read(r, parity_line(r) | 32'(1 << 3));
+    end
+    wait_all_idle();
+    kept_way = -1;
+    for (int r = 0; r < REQUESTERS; r++)
+      if (reads_of(parity_line(r)) == parity_reads[r])
+        kept_way = r;
+    if (kept_way >= 0)
+      fail($sformatf("the way of requester %0d with a tag parity error was not dropped", kept_way));
   endtask
 
   // Drop everything in flight on the requester side at a core reset

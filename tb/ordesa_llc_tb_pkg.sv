@@ -25,6 +25,9 @@ package ordesa_llc_tb_pkg;
   // Transactions opened before a core reset are left out of the line checks
   int unsigned dram_epoch = 0;
 
+  // Lines that some write has reached, the only ones a writeback may carry
+  bit dram_line_written [bit [25:0]];
+
   // DRAM model counters
   int unsigned dram_reads_by_line [bit [25:0]];
   int unsigned dram_writes_by_line [bit [25:0]];
