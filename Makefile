@@ -48,10 +48,30 @@ early: place-llc_bank abstract-llc_bank synth-ordesa_llc
 	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) --early $(BANK_RESULTS)/place.def --out $(CI_DIR)/llc_bank.early
 	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) -D bank_views=$(BANK_RESULTS) --early $(TOP_SYNTH)/ordesa_llc.v --out $(CI_DIR)/ordesa_llc.early
 
-# Floorplan and scan targets of the placed bank, and the check seen to fail
-targets: place-llc_bank targets-bad-input
+# Floorplan and scan targets of the placed bank, the IR split of the limits,
+# and both checks seen to fail
+targets: place-llc_bank targets-bad-input ir-split-bad-input
 	python3 scripts/check_targets.py bank --platform $(PLATFORM_DIR) --def $(BANK_RESULTS)/place.def \
 	  --flow-script flow/llc_bank/place.tcl --netlist $(BANK_NETLIST) --chains
+	$(IR_SPLIT)
+
+# Static IR drop shared between the levels, from their limits, and in
+# ir-split also from the drops of both levels' last whole sign-off
+IR_SPLIT = python3 scripts/check_ir_split.py --bank-limits signoff/llc_bank.limits.toml \
+  --top-limits signoff/ordesa_llc.limits.toml
+IR_CASES := tests/cases/ir_split
+.PHONY: ir-split ir-split-bad-input
+ir-split:
+	$(IR_SPLIT) --bank-report build/signoff/llc_bank/report.json --top-report build/signoff/ordesa_llc/report.json
+
+ir-split-bad-input:
+	@echo "Checking limits that add up to 4%"
+	python3 scripts/check_ir_split.py --bank-limits $(IR_CASES)/bank_over.limits.toml \
+	  --top-limits signoff/ordesa_llc.limits.toml; test $$? -eq 1
+	@echo "Checking reports without an ir check and without a VSS drop"
+	$(IR_SPLIT) --bank-report $(IR_CASES)/report_no_ir.json --top-report $(IR_CASES)/report_vdd_only.json; test $$? -eq 2
+	$(IR_SPLIT) --bank-report $(IR_CASES)/report_vdd_only.json --top-report $(IR_CASES)/report_vdd_only.json; test $$? -eq 2
+	@echo "Every bad input failed as expected"
 
 # Rebuild every level to GDS and sign it off
 # This runs outside CI, from a clean checkout, and takes about two hours on
@@ -60,7 +80,7 @@ targets: place-llc_bank targets-bad-input
 # sign-off writes build/signoff/NAME.
 SIGNOFF_STEPS := power-sources-current signoff-llc_bank signoff-ordesa_llc scan-shift-llc_bank \
   scan-shift-ordesa_llc scan-shift-bad xcheck xcheck-bad flat-timing flat-timing-bad-input targets \
-  targets-ordesa_llc
+  targets-ordesa_llc ir-split
 .PHONY: signoff signoff-llc_bank signoff-ordesa_llc power-sources-current views
 
 signoff: views
