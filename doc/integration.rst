@@ -3,9 +3,10 @@ Ordesa-LLC integration notes
 =============================
 
 Ordesa-LLC is delivered as one hardened block, ordesa_llc, an L-shaped
-macro of 374.5 x 526.8 um whose southeast quarter (x above 186.6 um,
-y below 262.2 um) is left free for the DRAM controller. It contains four hardened llc_bank partitions and 48 SRAMs, and
-is routed on M1 to M7. These notes give what you need to place it in the
+macro of 374.706 x 527.850 um whose southeast quarter (x above 186.678 um,
+y below 262.710 um) is left free for the DRAM controller. It contains four
+hardened llc_bank partitions of 117.504 x 177.930 um and 48 SRAMs, and is
+routed on M1 to M7. These notes give what you need to place it in the
 chip. The port behaviour is specified in doc/interface.rst, and the
 floorplan and budgets in doc/plan.rst.
 
@@ -30,8 +31,8 @@ Clocks
        AXI subordinate port
 
 The two clocks may start in any order and need no phase relation. Both pins
-are on the west edge, core_clk within the height of the north band (y 465.8
-to 526.8 um) and mem_clk within the south strip (y 0 to 101 um). Neither clock
+are on the west edge, core_clk within the height of the north band (y 466.8
+to 527.9 um) and mem_clk within the south strip (y 0 to 101 um). Neither clock
 may stop while its domain is out of reset and traffic is in flight, because
 the FIFO handshakes count on both clocks running.
 
@@ -97,6 +98,12 @@ Every budget is against the mean clock arrival at the block's port
 registers, with a minimum delay of 0. A response has no ready, so the
 requester must capture rsp_valid and its data in the cycle they are shown.
 
+The AXI pins on the notch's two edges stand 96 nm inside the outline, on
+M4 (W, R and B) and M5 (AW and AR). The layout tools treat the cut-away
+notch as an obstruction, and a pin that touches it breaks the end-of-line
+and wide-metal spacing rules. Run each of the DRAM controller's wires on
+the pin's own track and layer up to the pin.
+
 Scan
 ====
 
@@ -127,11 +134,13 @@ views. Clock gates are opened by scan_en.
 Power
 =====
 
-The block has one supply and one ground, brought in on M7 straps. Its static
-IR drop is held within 3% per rail, of which 1% is inside the banks and 2% at
-the top, so the chip grid must reach the block's M7 straps without adding
-to that. The macro powers used for the analysis are those of the
-specification.
+The block has one supply and one ground, brought in on M7 straps that run
+north-south every 10.8 um across the L. Its static IR drop is held within 3%
+per rail, of which 1% is inside the banks and 2% at the top. The top's
+drop is analysed with the block fed where chip straps cross its M7 straps,
+one strap of each rail every 21.6 um, so the chip grid must cross the
+block's straps at least that densely and add no drop of its own. The macro
+powers used for the analysis are those of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +192,15 @@ Both revisions are delivered: the signed-off 870 MHz database and the
    * - LEF
      - abstract with the L outline, pins and M7 supply straps
    * - Liberty
-     - timing model at the slow and fast corners, in func mode
+     - timing model at the slow, typical and fast corners, in func mode,
+       each written with only its own corner loaded
    * - netlist
      - the final Verilog netlist of each level
    * - SPEF
      - parasitics of each level at each corner
    * - SDC
-     - the constraints by mode (func and shift)
+     - the constraints by mode (func and shift), and the constraints as
+       read against the built clock tree
 
 Building
 ========
@@ -219,17 +230,20 @@ tools/README.rst.
    * - ``make place-llc_bank``
      - the bank through synthesis, floorplan, power grid and placement
    * - ``make abstract-llc_bank``
-     - the bank's placed abstract (LEF and a slow-corner Liberty view),
-       which the top reads
-   * - ``make groute-ordesa_llc``
-     - the top through floorplan, placement and its first global route, on
-       the bank's placed abstract
-   * - ``make picture-ordesa_llc``
-     - a picture of the top after global route
+     - the bank's placed abstract (LEF and a Liberty view for each corner),
+       which CI's early check of the top reads; the top's layout reads the
+       routed bank's views
+   * - ``make views``
+     - both levels to GDS, with their LEF, Liberty for each corner,
+       netlist, SPEF and SDC (build/flow/llc_bank/routed and
+       build/flow/ordesa_llc/views beside each level's final.gds, final.v
+       and SPEF) and a picture of each
+   * - ``make signoff``
+     - ``make views``, then the whole sign-off at both levels and the
+       project's own checks (scan shift, four-state reset, flat timing,
+       target checks and the IR split); outside CI
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), the ``make
-signoff`` run and the 900 MHz ECO revision are not built yet, and the
-Makefile has no targets for them so far.
+The 900 MHz ECO revision is not built yet.
 
 What is an estimate
 ===================

@@ -336,10 +336,13 @@ Synthesis of the bank gives 23,912 cells, 8,084 of them flops, and about
 script measures it) the core needs about 10,705 / 0.53 = 20,200 um2.
 
 The height is set by two stacked 84 um data macros with a 3.5 um channel
-above and below, 175.23 um on the 0.27 um rows, so utilization sets only the
-width. The core is 115.29 x 175.23 um (53.0%) on the 0.054 um site grid, and
-the die, with a 1.08 um margin on every edge, is 117.45 x 177.39 um. Placed,
-the bank is at 56.8%.
+above and below and two rows (0.54 um) between them, 175.77 um on the
+0.27 um rows, so utilization sets only the width. Abutted, the upper macro's
+lowest pin stood 48 nm from the lower macro's M4 obstruction, inside the
+72 nm that wide metal needs. The core is 115.344 x 175.770 um (53.0%) on the
+0.054 um site grid, and the die, with a 1.08 um margin on every edge, is
+117.504 x 177.930 um. Placed, the bank is at 56.8%, and 60.1% after the
+tree and repairs.
 
 Two data macros stand on each of the west and east edges, and the east pair
 is mirrored so that the pins of all four (left edge, M4) face the central
@@ -352,12 +355,12 @@ pins are M6 straps.
 Top outline
 -----------
 
-The top is an L inside a box of 374.5 x 526.8 um, with the southeast quarter
-(x > 186.6 um, y < 262.2 um) cut away for the DRAM controller. Three bank
-dies, two 10 um channels and a 1.08 um margin on each side set the width,
-3 x 117.45 + 2 x 10 + 2 x 1.08 = 374.5 um. The west column sets the height:
-the 100 um south strip, u_bank3, a 10 um channel, u_bank0, the 60 um band and
-the margins, 526.8 um on the rows. The east column matches it with the
+The top is an L inside a box of 374.706 x 527.850 um, with the southeast
+quarter (x > 186.678 um, y < 262.710 um) cut away for the DRAM controller.
+Three bank dies, two 10 um channels and a 1.08 um margin on each side set
+the width, 3 x 117.504 + 2 x 10 + 2 x 1.08 = 374.7 um. The west column sets
+the height: the 100 um south strip, u_bank3, a 10 um channel, u_bank0, the
+60 um band and the margins, 527.85 um on the rows. The east column matches it with the
 notch, the 25 um strip under u_bank2, a bank and the band. Places below are
 rounded to 0.1 um.
 
@@ -369,29 +372,29 @@ rounded to 0.1 um.
      - Place (um)
      - Contents
    * - north band
-     - full width, y 465.8 to 526.8
+     - full width, y 466.8 to 527.9
      - requester pins, the 8 queue macros (each under its port's pins),
        port logic, slot table and arbiter at the centre, both crossbars
    * - upper bank row
-     - y 288.4 to 465.8
-     - u_bank0, u_bank1, u_bank2 at x = 1.1, 128.5, 256.0, all R0
+     - y 288.9 to 466.8
+     - u_bank0, u_bank1, u_bank2 at x = 1.1, 128.6, 256.1, all R0
    * - lower bank
-     - x 1.1 to 118.5, y 101.0 to 278.4
+     - x 1.1 to 118.6, y 101.0 to 278.9
      - u_bank3, R0
    * - south strip
-     - x 0 to 186.6, y 0 to 101.0
+     - x 0 to 186.7, y 0 to 101.0
      - both FIFO pairs, AXI manager, the mem_clk domain, and a placement
        region at x 1.1 to 61.1, y 1.1 to 85.0 (under u_bank3's memory pins)
        for the scheduler, its flit merge and the core side of the FIFOs
    * - strip beside the notch
-     - x 128.5 to 186.6, y 101.0 to 288.4
+     - x 128.6 to 186.7, y 101.0 to 288.9
      - u_bank1's and u_bank2's memory sides, going down to the south strip
    * - strip under u_bank2
-     - x 186.6 to 374.5, y 262.2 to 288.4
+     - x 186.7 to 374.7, y 262.7 to 288.9
      - u_bank2's memory side, AW and AR
 
-The box is 197,300 um2, the notch 49,270 um2 and the L 148,030 um2. The four
-bank dies take 83,340 um2, so the top owns 64,690 um2 (44%), because four
+The box is 197,790 um2, the notch 49,400 um2 and the L 148,390 um2. The four
+bank dies take 83,630 um2, so the top owns 64,760 um2 (44%), because four
 equal partitions do not tile three quadrants. The top's 17,313 cells and 12
 macros fill only a small part of that, so the top is sized by its wiring,
 not by its cells.
@@ -591,6 +594,47 @@ drop at the bank's pins plus the bank's own, the 3% per rail is shared out as
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Grid
+     - Width (um)
+     - Pitch (um)
+     - Purpose
+   * - bank M5 stripes
+     - 0.12
+     - 5.4
+     - rails to M6 over the cells
+   * - bank M6 pins
+     - 0.288
+     - 2.7
+     - the bank's supply pins, fed where the top's M7 crosses them
+   * - bank M5 over the data and check macros
+     - 0.312
+     - 2.7
+     - the macros' M4 pins to M6
+   * - bank M5 over the tag macros
+     - 0.312
+     - 1.35
+     - as above, for the spine's macros, farthest from the feeds
+   * - top M5 and M6
+     - 0.12, 0.288
+     - 5.4
+     - the top's own cells
+   * - top M7 straps
+     - 0.544
+     - 10.8
+     - the top's supply pins, across the banks
+
+The bank's drop is judged with it fed where the top's M7 straps cross its
+M6 pins at u_bank0's place, and the top's with it fed where chip straps,
+21.6 um apart for each rail, cross its M7 straps. scripts/power_sources.py
+writes both sets of feed points from the top's floorplan. With M6 pins at
+5.4 um and 0.12 um stripes over the macros, the tag macros dropped 2.3%,
+most of it along M6 to the nearest feed and through the single cuts onto
+M5.
+
+.. list-table::
+   :header-rows: 1
    :widths: 34 16 14 18 18
 
    * - Macro
@@ -786,8 +830,8 @@ figures rest on the typical-only SRAM views and are estimates.
      - Bank
      - Top
    * - core or die (um)
-     - core 115.29 x 175.23, die 117.45 x 177.39
-     - box 374.5 x 526.8, L-shaped
+     - core 115.344 x 175.770, die 117.504 x 177.930
+     - box 374.706 x 527.850, L-shaped
    * - utilization, start and placed
      - 53.0% and 56.8%
      - not applicable
