@@ -147,7 +147,7 @@ puts [format "Timing: tree built, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f 
 # Repair setup, then hold with margin
 # The margin covers the 4 to 6 ps that flat timing at the top reads worse
 # than the block alone, and the step from estimates to extraction.
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 detailed_placement

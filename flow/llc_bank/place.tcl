@@ -17,7 +17,7 @@ stitch_scan_chains [list [list core_clk [port_names scan_in*] [port_names scan_o
 
 # Buffer high fan-out nets such as scan_en
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 puts [format "Timing: placed, setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 
 # Size and buffer the late paths, then legalize

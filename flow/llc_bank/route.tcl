@@ -46,7 +46,7 @@ puts [format "Timing: global route, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
 detailed_placement

@@ -135,13 +135,3 @@ proc bank_latency_middle {view} {
   }
   return [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
 }
-
-# Repair slew, load and fanout with scan_en free
-# The SDC holds scan_en at 0 in the functional mode, and the timer takes no
-# slew on a constant net, so the scan enable's tree kept a slow leaf, which
-# sign-off measured at 364 ps against 320 ps at the slow corner.
-proc repair_design_with_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-}

@@ -35,7 +35,7 @@ set crossings [hold_bank_crossings BUFx12f_ASAP7_75t_R]
 
 # Buffer high fan-out nets such as scan_en and the reset tree
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 
 # Size and buffer the late paths, then legalize
 repair_timing -setup
