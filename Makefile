@@ -113,3 +113,9 @@ power-sources-current: $(TOP_RESULTS)/floorplan.odb $(BANK_LEF)
 	python3 scripts/power_sources.py top --top-def $(TOP_RESULTS)/floorplan.def --out build/power/ordesa_llc.power.toml
 	cmp build/power/llc_bank.power.toml signoff/llc_bank.power.toml
 	cmp build/power/ordesa_llc.power.toml signoff/ordesa_llc.power.toml
+
+# Scale the routed levels' pictures down for the documents
+.PHONY: doc-images
+doc-images: picture-llc_bank picture-ordesa_llc
+	convert $(TOP_RESULTS)/ordesa_llc_final.png -resize 560x760 -strip doc/images/ordesa_llc_final.png
+	convert $(BANK_RESULTS)/llc_bank_final.png -resize 380x580 -strip doc/images/llc_bank_final.png

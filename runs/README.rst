@@ -3,14 +3,16 @@ Runs
 
 Each row is a run that decided something. Timing is at the slow corner
 against 1.111 ns (900 MHz), with 5% OCV, 3% setup uncertainty, scan flops and
-clock gates, and ideal clocks, from placement parasitics unless the stage is
-global route. Hold with ideal clocks only shows what the tree and repair will
-have to fix. Routing, DRC and extraction have not been run yet, so DRC has no
-count. Areas are the die.
+clock gates. Placed rows have ideal clocks and placement parasitics, so their
+hold figure only shows what the tree and repair will have to fix. Routed
+rows come from extraction after the routed repair, with hold at the fast
+corner. Overflow is the global router's after its repair, and the router's
+markers are those left by detailed routing. Areas are the die. The whole
+sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 9 10 13 9 9 9 9 12
+   :widths: 20 8 9 11 8 8 8 9 8 11
 
    * - Run (record)
      - Commit
@@ -20,6 +22,7 @@ count. Areas are the die.
      - TNS (ps)
      - Hold WNS (ps)
      - Overflow (tracks)
+     - Router markers
      - Die (um)
    * - bank trial placement (bank_trial_placement.rst)
      - 9de6e07
@@ -28,6 +31,7 @@ count. Areas are the die.
      - +50.2
      - 0
      - -9.3
+     - not routed
      - not routed
      - 117.83 x 177.39
    * - top, first global route (top_first_global_route.rst)
@@ -38,6 +42,7 @@ count. Areas are the die.
      - -11.0
      - -40.7
      - 2,283
+     - not routed
      - 374.5 x 526.8
    * - top, memory logic in the south strip (top_first_global_route.rst)
      - 6956ce7
@@ -47,6 +52,7 @@ count. Areas are the die.
      - -22.4
      - -40.7
      - 25
+     - not routed
      - 374.5 x 526.8
    * - top on the placed bank's final abstract (top_first_global_route.rst)
      - 7a53803
@@ -56,6 +62,7 @@ count. Areas are the die.
      - 0
      - -40.7
      - 710
+     - not routed
      - 375.7 x 526.8
    * - top, bank crossings kept straight (top_first_global_route.rst)
      - d718862
@@ -65,4 +72,55 @@ count. Areas are the die.
      - 0
      - -40.7
      - 61
+     - not routed
      - 375.7 x 526.8
+   * - bank first full pass (bank_first_full_pass.rst)
+     - 82ce981
+     - llc_bank
+     - GDS and whole sign-off
+     - +37.7
+     - 0
+     - +12.4
+     - 0
+     - 2
+     - 117.83 x 177.39
+   * - top first full pass (top_first_full_pass.rst)
+     - 126f417
+     - ordesa_llc
+     - GDS
+     - -153.5
+     - -910
+     - +12.0
+     - 63
+     - 788
+     - 375.7 x 526.8
+   * - bank second pass, tag grid at 2.7 um (bank_second_full_pass.rst)
+     - 121f800
+     - llc_bank
+     - GDS and whole sign-off
+     - +80.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 117.50 x 177.93
+   * - bank second pass, final grid (bank_second_full_pass.rst)
+     - 9a4d53b
+     - llc_bank
+     - GDS and whole sign-off, PASS
+     - +38.9
+     - 0
+     - +10.3
+     - 28
+     - 0
+     - 117.50 x 177.93
+   * - top second pass, on the final bank (top_second_full_pass.rst)
+     - 9a4d53b
+     - ordesa_llc
+     - GDS and whole sign-off
+     - +22.1
+     - 0
+     - +10.2
+     - 46
+     - 0
+     - 374.71 x 527.85
