@@ -88,19 +88,19 @@ set_output_delay {*}$mem_edge -max [expr {0.20 * $mem_period_ps}] [get_ports {sc
 set_output_delay {*}$mem_edge -min 0 [get_ports {scan_out[4]}]
 
 # Reset pins
-# The pins are asynchronous. Each gets a zero delay at the mean clock arrival,
-# which times the gate that holds req_ready or the AXI VALIDs low like any
-# port-to-port path, and a one-period bound without a hold check into the
-# registers. A bound on the whole pin counted the tree's latency at the input
-# and not at the output, which cost the port paths about 530 ps.
-set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
-set_input_delay {*}$mem_edge 0 [get_ports mem_rst_n]
-# Bound core_rst_n into its synchronizer
-set_max_delay -ignore_clock_latency $core_period_ps -from [get_ports core_rst_n] -to [all_registers -data_pins]
+# The pins are asynchronous. Each is bounded by one period, without a hold
+# check, to its synchronizer and to the ports that it holds low directly.
+# Their zero input delay is on the ideal clock, because a delay at the mean
+# clock arrival would count the tree's latency at the input while the bound
+# ignores it at the output, which cost req_ready about 530 ps.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock mem_clk 0 [get_ports mem_rst_n]
+# Bound core_rst_n to its synchronizer and to req_ready
+set_max_delay -ignore_clock_latency $core_period_ps -from [get_ports core_rst_n]
 # Drop the hold check of core_rst_n, which is asynchronous at the pin
 set_false_path -hold -from [get_ports core_rst_n]
-# Bound mem_rst_n into its synchronizer
-set_max_delay -ignore_clock_latency $mem_period_ps -from [get_ports mem_rst_n] -to [all_registers -data_pins]
+# Bound mem_rst_n to its synchronizer and to the AXI VALIDs and READYs
+set_max_delay -ignore_clock_latency $mem_period_ps -from [get_ports mem_rst_n]
 # Drop the hold check of mem_rst_n, which is asynchronous at the pin
 set_false_path -hold -from [get_ports mem_rst_n]
 
