@@ -115,12 +115,12 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
      - 0
      - 117.50 x 177.93
    * - top second pass, on the final bank (top_second_full_pass.rst)
-     - 9a4d53b
+     - a76d783
      - ordesa_llc
      - GDS and whole sign-off
-     - +22.1
+     - +47.1
      - 0
-     - +10.2
-     - 46
+     - +10.3
+     - 117
      - 0
      - 374.71 x 527.85

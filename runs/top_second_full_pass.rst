@@ -7,7 +7,7 @@ against 1.111 ns, with ``make final-ordesa_llc views-ordesa_llc
 picture-ordesa_llc``. The first full pass had left four faults: setup on
 req_ready, router markers at the notch, the banks' registers clocked early,
 and no sign-off run. Fixing them brought up four more, each found in a run
-of its own, and the layout at commit 9a4d53b has none of them. A whole
+of its own, and the layout at commit a76d783 has none of them. A whole
 pass takes about 10 minutes: floorplan and placement 2, clock trees 1,
 routing with its repairs 5, finish, GDS and views 2.
 
@@ -15,13 +15,17 @@ Causes and fixes
 ----------------
 
 **req_ready setup from core_rst_n.** The reset pins had a one-period
-``set_max_delay -ignore_clock_latency`` from the pin to everything. After
-the tree the input delay counts from the registers' mean clock arrival
-(about 530 ps), while the bound took no latency off the output side, so the
-gate that holds req_ready low had 86 ps where it had 611 before the tree.
-The bound now covers only register inputs (``-to [all_registers
--data_pins]``), and the pin-to-port path is timed by the port budgets like
-any other.
+``set_max_delay -ignore_clock_latency`` from the pin to everything, and a
+zero input delay at the registers' mean clock arrival. After the tree that
+input delay carries about 530 ps of latency, while the bound takes no latency
+off the output side, so the gate that holds req_ready low had 86 ps where it
+had 611 before the tree. A first fix bounded the pins only into registers
+and left the pin-to-port path to the port budgets. It timed req_ready, but
+the sign-off then read the pins as clocked inputs with their hold cut and
+judged a budget they do not have (CI's early check failed on sdc and
+constrained). The final constraint bounds every path from the pins again
+and puts their zero input delay on the ideal clock, so no latency is
+counted at either end.
 
 **Markers at the notch's pins.** The router treats the cut-away notch as
 an obstruction, and the AXI pins that touched its edges broke the end-of-line
@@ -56,7 +60,8 @@ north edge, the first global route on this bank overflowed by 321 tracks and
 by 544 after repair, over port 3's queue macro (only M6 runs east-west over
 a macro) and along the top edge at ports 4 and 5, where the ports' wires turn.
 The limit of the stage is 500, so detailed routing did not start. A 10 um
-strip above the queue macros gave 40 and 46 tracks.
+strip above the queue macros gave 15 to 40 tracks, and 46 to 117 after
+repair, over the runs that followed.
 
 **Banks' registers early.** The tree builder gives the four bank clock pins
 about one arrival, which left the banks' registers up to 170 ps before the
@@ -69,10 +74,10 @@ within half a buffer. Two or three buffers a bank were needed:
 ========  ============  ==========================================
 Bank      Buffers       Centre of its registers from the top's mean
 ========  ============  ==========================================
-u_bank0   2             -3.5 ps
-u_bank1   3             +11.2 ps
-u_bank2   2             -1.4 ps
-u_bank3   3             +7.8 ps
+u_bank0   2             -11.5 ps
+u_bank1   3             +5.4 ps
+u_bank2   3             +6.6 ps
+u_bank3   3             +6.6 ps
 ========  ============  ==========================================
 
 **Sign-off's placement check stopped.** A physical sign-off run (all
@@ -104,18 +109,21 @@ DRC, once the layout had changed.
 Results
 -------
 
-Timing against 1.111 ns, slack in ps (WNS, TNS 0 unless given). Figures
-before routing are estimates on placement or global routes:
+Timing against 1.111 ns, slack in ps (WNS, TNS 0 unless given after a
+slash, failing endpoints in parentheses). Figures before routing are
+estimates on placement or global routes. Before the tree's repair, the one
+failing endpoint is a request address bit from the crossbar in the band to
+u_bank3, the farthest bank:
 
 ==========================  =============  ==========  ===========  ==========
 Stage                       Setup, slow    Hold, slow  Setup, fast  Hold, fast
 ==========================  =============  ==========  ===========  ==========
-Placed, ideal clocks        +94.6          -40.8       not read     not read
-Tree built, not repaired    -68.8 / -155   -92.7       +272.4       -89.2
-Tree repaired               +3.2           +27.1       +284.7       +15.0
-Global route                -28.6 / -131   +17.4       +282.2       +1.8
-Global route repaired       +19.8          +27.3       +282.3       +15.1
-Final, extracted            +22.1          +25.1       +284.8       +10.2
+Placed, ideal clocks        -151.9 (1)     -40.8       not read     not read
+Tree built, not repaired    -235.3 (1)     -93.1       not read     not read
+Tree repaired               +7.8           +30.6       +279.6       +15.0
+Global route                +13.9          +16.3       +285.2       -3.4 / -68
+Global route repaired       +49.7          +27.8       +299.0       +15.1
+Final, extracted            +47.1          +37.8       +299.2       +10.3
 ==========================  =============  ==========  ===========  ==========
 
 ======================================  ==================================
@@ -123,13 +131,13 @@ Figure                                  Value
 ======================================  ==================================
 Router markers                          0 (was 788)
 Wiring faults                           0
-Global overflow, before and after       40 and 46 tracks (was 321 and 544)
+Global overflow, before and after       15 and 117 tracks (was 321 and 544)
 repair
-core_clk registers, slow corner         mean 496 ps, spread 72 ps
-core_clk registers, fast corner         mean 299 ps, spread 35 ps
-mem_clk registers, slow and fast        225 and 141 ps, spread 12 and 8 ps
-Cells without taps and fill             46,239, 6.4% SLVT
-Port buffers                            1,162
+core_clk registers, slow corner         mean 510 ps, spread 76 ps
+core_clk registers, fast corner         mean 305 ps, spread 29 ps
+mem_clk registers, slow and fast        213 and 132 ps, spread 9 and 12 ps
+Cells without taps and fill             45,888, 6.7% SLVT
+Port buffers                            1,146
 ======================================  ==================================
 
 Not checked
