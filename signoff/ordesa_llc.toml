@@ -83,7 +83,8 @@ reason = "the request and acknowledge of the FIFO clear after a reset of one dom
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_*fifo.u_write_pointer.gray", "u_*fifo.u_read_pointer.gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, bounded by the shorter period in the SDC"
+gated_by = ["u_reset_control.mem_state", "u_reset_control.core_run"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, bounded by the shorter period in the SDC; each synchronizer is held clear while its side does not run (core_run, or mem_state outside run and flush)"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,7 +100,7 @@ reason = "each reset pin enters its own domain through a two-flop synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["g_port[*].u_port.accept_read_q", "g_port[*].u_port.data_beat_pending", "g_port[*].u_port.queue_write_q", "g_port[*].u_port.ready_q", "g_port[*].u_port.u_queue.u_macro"]
+to = ["g_port[*].u_port.accept_read_q", "g_port[*].u_port.data_beat_pending", "g_port[*].u_port.queue_write_q", "g_port[*].u_port.ready_q", "g_port[*].u_port.u_queue.u_macro", "g_port[*].u_port.u_wdata_gate.u_icg"]
 reason = "the pin holds req_ready low at once (interface specification, section Requests and responses), so it gates the accept of each port. A capture that its fall upsets is cleared by the synchronized reset two cycles later, and at its rise ready_q is still low, so nothing is accepted"
 
 [[crossing]]
