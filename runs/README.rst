@@ -117,7 +117,7 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
    * - top second pass, on the final bank (top_second_full_pass.rst)
      - a76d783
      - ordesa_llc
-     - GDS and whole sign-off
+     - GDS, sign-off in part
      - +47.1
      - 0
      - +10.3

@@ -140,9 +140,32 @@ Cells without taps and fill             45,888, 6.7% SLVT
 Port buffers                            1,146
 ======================================  ==================================
 
+Sign-off
+--------
+
+The whole sign-off run of this layout at commit a76d783 (``signoff run
+signoff/ordesa_llc.toml -j 8 --record``) met slack in both modes at every
+corner, at 1.149 ns: setup +79.5 ps (func, slow) and hold +10.2 ps (fast).
+Lock, size, structure, design, equivalence, the RTL check, the bench,
+coverage, mutants (28 of 30), gatesim, placement, the grid, LVS,
+parasitics and corners passed. Two checks failed:
+
+* crossings, on two entries that the configuration lacked: core_rst_n also
+  gates each port's write data clock gate, and the Gray pointer
+  synchronizers are cleared by core_run and the memory side's state. Both
+  are listed since commit 2157e40, and ``signoff run --only crossings``
+  then passes 8 of 8 items.
+* electrical, on slew: u_config.budget[20]'s SI pin at 354.8 ps (slow),
+  344.6 ps (typical) and 339.9 ps (fast), and rebuffer7644/A at 325.6 ps
+  (slow), against 320 ps, in both modes. It stands in signoff/pending.
+
+Its DRC (145 of 403 windows done after an hour), IR drop, power, routing,
+clock and constraint checks had not ended when this record was written, so
+they are not reported, and the run wrote no row to runs/signoff.csv. The
+lines it gave are in runs/signoff_ordesa_llc.txt.
+
 Not checked
 -----------
 
-The whole sign-off of this layout is recorded in the runs table and
-runs/signoff.csv. The GDS was checked only by the sign-off command's DRC,
-on windows of the die.
+The top has no whole sign-off run that ended. The GDS was checked only by
+that run's DRC, on the windows it finished.
