@@ -148,7 +148,8 @@ signoff/ordesa_llc.toml -j 8 --record``) met slack in both modes at every
 corner, at 1.149 ns: setup +79.5 ps (func, slow) and hold +10.2 ps (fast).
 Lock, size, structure, design, equivalence, the RTL check, the bench,
 coverage, mutants (28 of 30), gatesim, placement, the grid, LVS,
-parasitics and corners passed. Two checks failed:
+parasitics, corners, power, the macros, clocks, exceptions and the
+constraint checks passed. Two checks failed:
 
 * crossings, on two entries that the configuration lacked: core_rst_n also
   gates each port's write data clock gate, and the Gray pointer
@@ -159,9 +160,9 @@ parasitics and corners passed. Two checks failed:
   344.6 ps (typical) and 339.9 ps (fast), and rebuffer7644/A at 325.6 ps
   (slow), against 320 ps, in both modes. It stands in signoff/pending.
 
-Its DRC (145 of 403 windows done after an hour), IR drop, power, routing,
-clock and constraint checks had not ended when this record was written, so
-they are not reported, and the run wrote no row to runs/signoff.csv. The
+Its routing, DRC (207 of 403 windows done after 100 minutes), IR drop and
+levels checks had not ended when this record was written, so they are not
+reported, and the run wrote no row to runs/signoff.csv. The
 lines it gave are in runs/signoff_ordesa_llc.txt.
 
 Not checked
