@@ -75,8 +75,8 @@ proc port_names {patterns} {
 # slew on a constant net, so the scan enable's tree kept a slow leaf, which
 # sign-off measured at 364 ps (top) and 392 ps (bank) against 320 ps at the
 # slow corner.
-proc repair_design_with_scan_enable {} {
+proc repair_design_with_scan_enable {args} {
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -129,6 +129,10 @@ proc move_off_banks {gap} {
   puts "Groups: moved $moved cells off the banks to their north or south edge"
 }
 
+proc compare_box_y {a b} {
+  return [expr {[$a yMin] - [$b yMin]}]
+}
+
 # Drive each net that crosses a bank from north to south with one strong buffer
 # Repair would otherwise split the crossing with buffers in the nearest free
 # rows, which are beside the bank, and send the net along the channels. The
@@ -137,6 +141,7 @@ proc hold_bank_crossings {buffer_cell} {
   set block [ord::get_db_block]
   set boxes [lmap bank [instances_of llc_bank] { $bank getBBox }]
   set held {}
+  set repeated 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set iterms [$net getITerms]
@@ -155,7 +160,7 @@ proc hold_bank_crossings {buffer_cell} {
       }
     }
     if {$driver eq "NULL"} continue
-    set crossing 0
+    set crossed {}
     foreach box $boxes {
       set above 0
       set below 0
@@ -165,9 +170,9 @@ proc hold_bank_crossings {buffer_cell} {
         if {$y >= [$box yMax]} { set above 1 }
         if {$y <= [$box yMin]} { set below 1 }
       }
-      if {$above && $below} { set crossing 1 }
+      if {$above && $below} { lappend crossed $box }
     }
-    if {!$crossing} continue
+    if {![llength $crossed]} continue
     set driver_inst [$driver getInst]
     set master [[$driver_inst getMaster] getName]
     if {[string match BUF* $master]} {
@@ -181,10 +186,37 @@ proc hold_bank_crossings {buffer_cell} {
       set strong_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
     }
     lappend held [$strong_net getName]
+
+    # Repeat a net that crosses two stacked banks in the channel between them
+    # One buffer drove 414 um from the band to the south strip, and the far
+    # load's slew was 355 ps against the limit of 320 ps.
+    if {[llength $crossed] == 2} {
+      lassign [lsort -command compare_box_y $crossed] lower upper
+      set channel_y [expr {([$lower yMax] + [$upper yMin]) / 2}]
+      set far_pins {}
+      foreach iterm [$strong_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        if {($y < $channel_y) != ([lindex $driver_xy 1] < $channel_y)} {
+          lappend far_pins [get_pins [$iterm getName /]]
+        }
+      }
+      if {[llength $far_pins]} {
+        set repeater [insert_buffer -buffer_cell $buffer_cell -load_pins $far_pins \
+          -location [list [ord::dbu_to_microns [lindex $driver_xy 0]] [ord::dbu_to_microns $channel_y]] \
+          -buffer_name crossing_repeat -net_name crossing_repeat]
+        lappend held [[[[$block findInst [get_full_name $repeater]] findITerm Y] getNet] getName]
+        incr repeated
+      }
+    }
   }
   if {[llength $held]} {
     set_dont_touch [get_nets $held]
   }
-  puts [format "Groups: %d nets cross a bank on one strong buffer each" [llength $held]]
+  puts [format "Groups: %d nets cross a bank on one strong buffer each, %d of them repeated between two banks" \
+    [llength $held] $repeated]
   return $held
 }

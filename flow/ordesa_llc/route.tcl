@@ -51,9 +51,14 @@ global_route -start_incremental
 set crossings [hold_bank_crossings BUFx12f_ASAP7_75t_R]
 set fill_buffers [get_cells fill_split*]
 set_dont_touch $fill_buffers
-repair_design_with_scan_enable
+
+# Keep slew margin ahead of detailed routing
+# Sign-off's extraction read 355 ps on a scan input and 326 ps on a repair
+# buffer whose nets the router's estimate had put under 320 ps.
+repair_design_with_scan_enable -slew_margin 15
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
+repair_design_with_scan_enable -slew_margin 15
 move_off_banks $macro_halo
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/route_congestion_repaired.rpt
