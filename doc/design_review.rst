@@ -8,7 +8,10 @@ changes (LM), and budgets (BU). Every finding below was shown with a failing
 case and has been fixed in the plan and doc/interface.rst, or is kept with
 its reason. The rows SP and MC come from specifying the interface and
 model-checking the bank protocol, after the first review, and changed the
-architecture in the same way. Testbench runs are named by their plusargs
+architecture in the same way. The rows RV come from a second review of the
+plan against the requirements, made after RTL freeze; each was turned into a
+bench case and run on the design as it stood, and the RTL was changed only
+where the case failed. Testbench runs are named by their plusargs
 (``+test=NAME``), bench cases by their file in tests/cases (written as
 descriptions, not yet run by the testbench), and the Murphi models
 bank_messages and bank_pipeline run with ``make model``.
@@ -184,17 +187,13 @@ bank_messages and bank_pipeline run with ``make model``.
      - medium
      - Requester 1 owns one way, and requester 2 writes a line that requester
        1 fetched into that way in every slot it has on the bank. The way
-       holds a pending write almost all the time, and a pending write's way is
-       never a victim, so requester 1's next miss in that set waits for as
-       long as requester 2 keeps writing.
-     - None in the RTL. Taking such a way as a victim would need the pending
-       write to be dropped or moved, which the pipeline can't do within its
-       slot. The miss bound is stated for a requester whose ways hold no line
-       that another requester writes, which is how partitioned safety
-       software uses the cache (shared lines are read-only or live in ways
-       of their own).
-     - Not covered by a run. The condition is part of the miss bound in the
-       interface specification, section Miss latency bound.
+       holds a pending write almost all the time, and a pending write's way
+       was never a victim, so requester 1's next miss in that set waited for
+       as long as requester 2 kept writing.
+     - Superseded by RV-4: a pending write no longer keeps its way from being
+       a victim. The miss bound no longer depends on other requesters'
+       writes.
+     - See RV-4.
    * - MC-1
      - high
      - The offers and the grant are registered, so a grant made before the
@@ -213,8 +212,10 @@ bank_messages and bank_pipeline run with ``make model``.
        landed in the refilled row.
      - The victim is invalidated in the miss's own lookup. A miss is offered
        only while a fill entry and a victim buffer are free, the grant
-       reserves a victim buffer only for a dirty victim, and a way with a
-       pending write is never a victim.
+       reserves a victim buffer only for a dirty victim. A way with a
+       pending write was at first never a victim; since RV-4 it is one,
+       counts as dirty, and its victim read waits for the line's pending
+       writes.
      - bank_pipeline, and a three-line variant of bank_messages (over 20
        million states, not run by ``make model``). victim_made_dirty.txt,
        victim_with_pending_write.txt, shared_mask_victims.txt.
@@ -270,6 +271,77 @@ bank_messages and bank_pipeline run with ``make model``.
        out. A clean victim stays invalid.
      - bank_messages. refill_error_dirty_victim.txt.
        ``+test=miss_backpressure`` (an error on a refill), ``+test=mem_reset``.
+   * - RV-1
+     - high
+     - A dirty line holds a double error in a word that nobody reads before
+       it is evicted. The victim read took the line without a check, so the
+       bad word went to memory, which has no check bits, and came back later
+       with fresh check bits as good data (rsp_error 0).
+     - Fixed in the RTL. The victim buffer checks all eight words as it
+       loads them. Single errors are corrected on the way to W, as before.
+       On a double error the eviction is cancelled: the line stays valid and
+       dirty in its way, nothing is written back, the fill entry and victim
+       buffer are freed, the refill is dropped and the miss is answered
+       with rsp_error in its next usable slot.
+     - ``+test=ecc_inject`` (victim_double_error.txt). Reference model
+       self-test (victim read with a double error).
+   * - RV-2
+     - high
+     - A stored tag of a dirty way flips one bit. The plan said only that a
+       parity error is reported; the design invalidated every way with bad
+       parity, so the acknowledged write in that dirty line was lost and a
+       read returned memory's old copy (rsp_error 1 once, then 0).
+     - Fixed in the RTL and settled in the interface specification, section
+       ECC and parity. A clean way with bad parity is invalidated and the
+       lookup goes on (memory holds its line). A dirty way with bad parity
+       stays valid and dirty, never hits, is never a victim and is never
+       written back, and every lookup in its set that hits no other way is
+       answered with rsp_error, until core reset.
+     - ``+test=ecc_inject`` (tag_parity_error.txt, clean and dirty ways).
+       Reference model self-test (tag parity in a clean way, in a dirty way).
+   * - RV-3
+     - high
+     - Requesters with a budget of 1 spend it on misses with dirty victims;
+       if their writebacks waited for budget, both victim buffers of the bank
+       would stay taken and every other requester's miss there would stop.
+     - Already handled by SP-2: writebacks are always eligible and are
+       charged only while the requester's counter is above 0. The case
+       passed on the design as it stood.
+     - ``+test=miss_backpressure`` (writeback_out_of_budget.txt). Reference
+       model self-test (budgets).
+   * - RV-4
+     - high
+     - Eight requesters own one way each. Requester 0's only way in a set
+       holds a line that the other seven keep writing; a way with a pending
+       write was never a victim (SP-3), so requester 0's miss waited as long
+       as they wrote (1,536 cycles against a bound of 1,259 on the bench).
+     - Fixed in the RTL. Pending writes no longer hold a way back. A victim
+       with a pending write, or taken by a write hit one slot ahead, counts
+       as dirty; the miss takes it in its own lookup, later writes of the
+       line miss and wait for its writeback as MC-3 says, and the victim
+       read waits until the line's pending writes have been written back in
+       their owners' slots, which the miss bound covers.
+     - ``+test=collisions`` (victim_under_shared_writes.txt,
+       victim_with_pending_write.txt). bank_pipeline (a pending write keeps
+       its line dirty; a miss always finds a victim under disjoint masks).
+   * - RV-5
+     - high
+     - With one round-robin pointer over requesters for all banks, grants on
+       other banks could pass a requester waiting for a bank's only fill
+       entry every time the entry freed.
+     - Already handled by SP-1: each bank has its own miss pointer, moved
+       only by that bank's grants. The case passed with FILL_LINES = 1 and 2.
+     - ``+test=miss_backpressure`` (miss_pointer_per_bank.txt). Reference
+       model self-test (scheduler fairness per bank).
+   * - RV-6
+     - high
+     - A slot table takes four configuration packets. Checked and made live
+       packet by packet, a swap of two requesters' only slots could not be
+       loaded in any order, and legal partial tables would go live mixed.
+     - Already handled: table packets write only SLOT_SHADOW, and
+       SLOT_COMMIT checks the whole shadow table and makes it live at the
+       next wrap, or is refused with rsp_error. The case passed.
+     - ``+test=config_midtraffic`` (slot_table_swap.txt).
 
 The budget part also checked and found sound the SRAM areas and bank
 utilization, the requester and AXI pin counts against the edges, the M7

@@ -332,8 +332,9 @@ usable. Call the popping slot *s1* and the next usable slot of *r* on *b*
      - the lookup is repeated in each usable slot until it hits or is
        accepted as a miss
      - as for the outcome of the last lookup
-   * - tag parity error
-     - lookup
+   * - lookup that meets a dirty way with a tag parity error and hits no
+       other way
+     - lookup, nothing changed
      - free for a new access
      - cycle 8 of s1, rsp_error
    * - read of a word with a double error
@@ -348,6 +349,10 @@ usable. Call the popping slot *s1* and the next usable slot of *r* on *b*
      - as a miss
      - the first usable slot that starts after the last beat puts a dirty
        victim back
+     - cycle 8 of that slot, rsp_error
+   * - miss whose victim read finds a double error
+     - as a miss
+     - the victim read, then the next usable slot puts the victim back
      - cycle 8 of that slot, rsp_error
    * - configuration packet
      - none in the bank
@@ -382,9 +387,15 @@ these:
 * it is in WAY_MASK[r],
 * it is not the victim of another requester's miss that is still waiting,
   being filled or being answered,
-* it holds no pending write, and no write hit in the cycle before takes it,
 * it is not the way chosen for a lookup in the same set one cycle earlier,
   whatever that lookup's outcome.
+
+Other requesters' writes never keep a way from being a victim. A victim that
+holds a pending write, or that a write hit of a slot just ahead takes, counts
+as dirty, and its victim read waits until every pending write of the line has
+been written back. Each of those is written back in its owner's next usable
+slot on the bank, long before the miss's last R beat, and no new write can
+reach the line once the miss has taken it.
 
 The pointer then moves to the way after the victim. Pointers are 0 after
 reset, and an invalid way is not preferred. When no way qualifies, the miss
@@ -636,18 +647,19 @@ most 5 cycles.
      - fill entry held, T_R + 2S + 9
      - 94 + 1.125 d_R
    * - H_V
-     - victim buffer held, T_R + S + 7 + F V + T_B + 2
-     - 203 + 1.125 (d_R + d_B)
+     - victim buffer held, T_R + S + 8 + F V + T_B + 2
+     - 204 + 1.125 (d_R + d_B)
    * - R
      - one round, max(H_F, H_V) + 2 F V
-     - 283 + 1.125 (d_R + d_B)
+     - 284 + 1.125 (d_R + d_B)
 
 T_R counts 5 cycles from the grant decision to the flit in the FIFO (the
 grant register, the bank's grant register, the bank's flit register and the
 top's landing register). H_F ends when the bank's offer reaches the
-scheduler, 8 cycles after the start of the refill slot, and H_V counts 6
+scheduler, 8 cycles after the start of the refill slot, and H_V counts 7
 cycles from the start of the victim-read slot to the writeback offer at the
-scheduler. The bound is then
+scheduler (the line is held for the writeback only after all eight words have
+passed their check, see `ECC and errors`_). The bound is then
 
    L(r,b) = 6 + ceil(8 / F) x R + T_R + 2 S(r,b) + 9
 
@@ -655,12 +667,12 @@ where 6 cycles take the miss from its slot to the scheduler, T_R brings the
 line of *r*, and the victim read, refill write and response take the last
 2 S(r,b) + 9 cycles. For FILL_LINES = 2 and the default table at 900 MHz:
 
-   L = 579 + 5 T_R + 4 T_B = 1,232 + 5.625 d_R + 4.5 d_B core_clk cycles
+   L = 583 + 5 T_R + 4 T_B = 1,236 + 5.625 d_R + 4.5 d_B core_clk cycles
    (about 1.37 us plus the DRAM controller's own latency)
 
 with an AXI subordinate that is always ready (a = 1). Every requester has the
 same bound, because every requester has the same slots. Other values, for
-example FILL_LINES = 1 (1,425 + ...), an uneven table or a slower subordinate,
+example FILL_LINES = 1 (1,433 + ...), an uneven table or a slower subordinate,
 come from ``miss_bound`` in the reference model
 (``python3 model/ordesa_llc.py --bound F d_R d_B``). The bound does not fall
 steadily with FILL_LINES, because more fill entries also let more flits queue
@@ -671,11 +683,12 @@ The bound holds while *r* has budget left. A miss that finds the budget of
 reset) more. An access that meets another requester's miss, victim or
 writeback of the same line first waits for that work, as given under
 `Requests that meet`_, and the bound starts at its accepted lookup. The same
-holds for a miss that finds no victim. With way masks that do not overlap
-(the reset values), no other miss can take a way of *r*, but a write hit of
-another requester to a line held in a way of *r* keeps that way from being a
-victim until its write-back, so the bound of *r* then also depends on that
-requester's writes.
+holds for a miss that finds no victim, which with way masks that do not
+overlap (the reset values) never happens, because no other miss can take a
+way of *r* and other requesters' writes do not hold a way back. A victim read
+that waits for another requester's write-back is still ahead of the refill
+slot in the bound, since that write-back comes within S + 4 cycles of the
+lookup and the last R beat T_R cycles after the grant.
 The bound at 870 MHz uses k = 1.0875 and is a little lower in cycles.
 
 ECC and errors
@@ -749,16 +762,26 @@ writes, and clears it.
      - merged with the corrected word, stored without error
    * - write into a word with a double error
      - rsp_error 1, nothing written
-   * - lookup in a set that has a valid way with a tag parity error
-     - rsp_error 1, every such way is dropped (valid cleared, dirty data
-       lost), the access is not performed
+   * - lookup in a set with a clean way whose tag parity is wrong
+     - the way is invalidated and the lookup goes on as if it had missed
+       there, so the line is fetched again from memory, which holds its data
+   * - lookup in a set with a dirty way whose tag parity is wrong
+     - the way stays valid and dirty, never hits, is never a victim and is
+       never written back. A lookup in the set that hits another way goes on
+       normally. Every other lookup in the set is answered with rsp_error 1
+       and changes nothing, because the lost line's address is unknown and
+       any miss there may be an access to it. This lasts until a core reset
    * - refill with an error beat
      - not installed, rsp_error 1
-   * - writeback of a line with single errors
+   * - victim read of a line with single errors
      - each word written to memory corrected
-   * - writeback of a line with a double error
-     - the word written to memory as stored, with no report, so a later
-       refill reads the stored bits as good data
+   * - victim read of a line with a double error in any word
+     - the eviction is cancelled. The victim is put back valid and dirty,
+       no writeback is made, the fill entry and victim buffer are freed and
+       the refill is dropped, and the miss is answered with rsp_error 1 in
+       the next usable slot. A later read of the bad word gives rsp_error 1.
+       The line stays until a core reset, so a requester whose only way in
+       the set holds it gets rsp_error 1 on every miss there
    * - writeback with a B error
      - line lost, no response reports it
    * - memory domain reset with a miss outstanding
@@ -819,8 +842,10 @@ while any of these holds:
    * - two misses in one set whose way masks overlap
      - never take the same way, because another miss's victim is not a
        victim
-   * - a miss whose only ways hold pending writes
-     - waits until those writes are written back
+   * - a miss whose victim holds another requester's pending write
+     - takes the victim at once, which counts as dirty. The victim read
+       waits until the pending writes of the line are written back, so the
+       writeback carries their data
    * - a configuration change in mid-traffic
      - takes effect as given under `Configuration registers`_, and the order
        against work between the packet's slot and its response is free
@@ -886,5 +911,5 @@ Figures the testbench measures
      - cycle 8 of the second slot (16 cycles with the default table)
      - random and collisions runs
    * - miss bound, FILL_LINES = 2, default table
-     - 1,232 + 5.625 d_R + 4.5 d_B cycles
+     - 1,236 + 5.625 d_R + 4.5 d_B cycles
      - miss_backpressure run

@@ -720,7 +720,7 @@ outcome, and are not yet run by the testbench.
 ``make model`` runs both models outside CI (the checker needs the Debian
 package rumur, and its C is compiled with -O2 -mcx16). Each checker has a
 limit of 300 s, and a time-out, an error, a deadlock or a missing verdict
-fails the target. The whole target takes about 2 minutes with generation and
+fails the target. The whole target takes about 80 s with generation and
 compilation, at 4 threads.
 
 .. list-table::
@@ -736,9 +736,9 @@ compilation, at 4 threads.
      - 2,090,298
      - 11 s
    * - model/bank_pipeline.m
-     - 2,693,756
-     - 7,945,148
-     - 76 s
+     - 2,729,260
+     - 8,041,244
+     - 57 s
 
 The message model covers the bank, the memory request scheduler and the AXI
 side: miss offers and grants, AR and R beats with error responses, writeback
@@ -751,13 +751,17 @@ ways, fill buffer and victim buffers, that dirty data is lost only through a
 memory reset or a B error, that a read returns the last write to its word in
 the bank's lookup order, that a tag word never loses the other way's tag,
 that a requester's accesses to a bank complete in order, and that every
-access can still be answered when slots, scheduler and AXI are fair.
+access can still be answered when slots, scheduler and AXI are fair. The
+pipeline model also checks that a pending write keeps its line dirty until it
+is written back, and that with way masks that do not overlap a miss always
+finds a victim at its lookup.
 
 The rules they established are in doc/interface.rst (Cache, Requests that
 meet, Scheduler and budgets, Reset of one domain): the victim invalidated at
 the miss's own lookup, the accesses that wait and repeat their lookup, the
-4-cycle spacing of a requester's work, the refill's update of waiting tag
-copies in the same cycle, the restored dirty victim of a failed miss, the
+4-cycle spacing of a requester's work, the victim with another requester's
+pending write, which is taken as dirty and whose victim read waits for that
+write-back, the refill's update of waiting tag copies in the same cycle, the restored dirty victim of a failed miss, the
 scheduler's pause after a grant to a bank, and the memory reset that ends
 only after the banks have answered their granted misses. Each check was seen
 to fail with the rule that it covers taken out of the model.

@@ -164,13 +164,20 @@ begin
         return false;
       end;
     end;
-    if before_pending[q].valid then
-      if before_pending[q].way = w then
-        return false;
-      end;
-    end;
   end;
   return true;
+end;
+
+function masks_overlap(): boolean;
+begin
+  return exists w: Way do exists q: Requester do exists u: Requester do
+    q != u & allowed[q][w] & allowed[u][w]
+  end end end;
+end;
+
+function writes_pending(line: Line): boolean;
+begin
+  return exists q: Requester do pending[q].valid & pending[q].line = line end;
 end;
 
 function forwarded(line: Line; row: Row): Row;
@@ -282,8 +289,12 @@ begin
         undefine request[r].wdata;
       end;
 
+      -- Check that only other misses can hold back a victim, so disjoint masks always give one.
+      assert found | masks_overlap() "miss finds no victim under disjoint way masks";
+
       if found & !line_busy(r, p.line) then
         -- Invalidate the victim now, so that no write can reach it while the fill is out.
+        -- A pending write of another requester leaves the way dirty, so the victim read waits for it.
         request[r].victim_dirty := before_valid[w] & before_dirty[w];
         if request[r].victim_dirty then
           request[r].victim_line := p.tags[w];
@@ -439,7 +450,11 @@ begin
       marked := true;
     end;
   elsif request[r].state = Filled & request[r].victim_dirty then
-    p.kind := VictimRead;
+    if writes_pending(request[r].victim_line) then
+      idle_pass(p);
+    else
+      p.kind := VictimRead;
+    end;
   elsif request[r].state = Blocked | request[r].state = Filled | request[r].state = Evicted then
     p.line := request[r].line;
     p.word := request[r].word;
@@ -686,6 +701,14 @@ invariant "unread victim current when quiet"
 
 invariant "memory current"
   forall l: Line do (!held(l) & fill.state != FillInstalling) -> dram[l] = golden[l] end;
+
+invariant "pending write keeps its line dirty"
+  forall q: Requester do pending[q].valid ->
+    ((valid[pending[q].way] & dirty[pending[q].way] & installed[pending[q].way] = pending[q].line)
+      | exists u: Requester do
+          unread_victim(request[u], pending[q].line) & request[u].way = pending[q].way
+        end)
+  end;
 
 liveness "every access answered"
   (forall q: Requester do request[q].state = Idle end) & victim.state = VictimFree;

@@ -232,21 +232,28 @@ class Bank:
         line.valid = False
         line.dirty = False
 
+    # A clean way with a bad tag is dropped, since memory holds its line. A
+    # dirty one stays, never hits, and refuses every miss in its set, because
+    # its line's address is lost.
     def lookup(self, index, tag):
         ways = self.sets[index]
-        bad = [w for w in range(WAYS) if ways[w].valid and ways[w].parity_bad]
-        if bad:
-            for way in bad:
-                ways[way].valid = False
-                ways[way].dirty = False
-            return "parity", None
+        for line in ways:
+            if line.valid and line.parity_bad and not line.dirty:
+                line.valid = False
         for way in range(WAYS):
-            if ways[way].valid and ways[way].tag == tag:
+            if ways[way].valid and not ways[way].parity_bad and ways[way].tag == tag:
                 return "hit", way
+        if any(line.valid and line.parity_bad for line in ways):
+            return "parity", None
         return "miss", None
 
+    # A dirty victim with a double error in any word stays in its way, and the
+    # miss fails without a refill.
     def refill(self, index, tag, requester, mask, mode, merged=None):
         way = self.choose_victim(index, requester, mask)
+        victim = self.sets[index][way]
+        if victim.valid and victim.dirty and any(w.flips >= 2 for w in victim.words):
+            return None
         self.evict(index, way)
         line = self.sets[index][way]
         fresh = self.memory.read_line(line_address(self.number, index, tag))
@@ -266,10 +273,14 @@ class Bank:
         if outcome == "parity":
             return True, 0, "tag_parity"
         if outcome == "miss" and write:
-            self.refill(index, tag, requester, mask, mode, (word, wdata, wstrb))
+            way = self.refill(index, tag, requester, mask, mode, (word, wdata, wstrb))
+            if way is None:
+                return True, 0, "victim_error"
             return False, 0, "miss"
         if outcome == "miss":
             way = self.refill(index, tag, requester, mask, mode)
+            if way is None:
+                return True, 0, "victim_error"
         line = self.sets[index][way]
         target = line.words[word]
         if not write:
@@ -365,7 +376,7 @@ class Scheduler:
 
 PIPELINE = {
     "offer": 6, "grant_to_fifo": 5, "to_mem_crossing": 4, "to_core_crossing": 4,
-    "beat_before_slot": 1, "refill_to_free": 8, "victim_to_offer": 6,
+    "beat_before_slot": 1, "refill_to_free": 8, "victim_to_offer": 7,
     "writeback_busy": 5, "response": 8,
 }
 
@@ -527,14 +538,47 @@ def check_ecc(llc):
     assert llc.request(0, False, 0x0040_0018)[0], "a refill injects every word"
 
 
-def check_tag_parity(llc):
+def check_tag_parity_clean(llc):
+    bank = llc.banks[2]
+    address = line_address(2, 3, 0x76)
     llc.config.write(ECC_INJECT, INJECT_PARITY | (1 << 6))
+    first = llc.request(1, False, address)[1]
+    llc.config.write(ECC_INJECT, 0)
+    assert llc.request(1, False, address) == (False, first, "miss"), "a clean way with a bad tag is fetched again"
+    assert bank.sets[3][1].valid and not bank.sets[3][1].parity_bad
+
+
+def check_tag_parity_dirty(llc):
+    bank = llc.banks[2]
     address = line_address(2, 3, 0x77)
+    llc.request(4, False, line_address(2, 3, 0x10))
+    llc.config.write(ECC_INJECT, INJECT_PARITY | (1 << 6))
     llc.request(0, True, address, 0x99)
     llc.config.write(ECC_INJECT, 0)
     assert llc.request(0, False, address) == (True, 0, "tag_parity")
-    error, data, outcome = llc.request(0, False, address)
-    assert not error and outcome == "miss" and data != 0x99, "dirty data is lost"
+    assert llc.request(0, False, line_address(2, 3, 0x78)) == (True, 0, "tag_parity")
+    assert llc.request(4, True, line_address(2, 3, 0x10), 5) == (False, 0, "hit"), "another way still hits"
+    assert llc.request(4, False, line_address(2, 3, 0x11))[2] == "tag_parity"
+    assert bank.sets[3][0].valid and bank.sets[3][0].dirty and bank.writebacks == 0
+    assert llc.request(0, False, line_address(2, 4, 0x77))[2] == "miss", "other sets are not touched"
+
+
+def check_victim_double_error(llc):
+    bank = llc.banks[1]
+    address = line_address(1, 9, 0x31)
+    llc.config.write(ECC_INJECT, INJECT_DOUBLE | (1 << 5))
+    llc.request(3, True, address + 8, 0x44)
+    llc.config.write(ECC_INJECT, 0)
+    before = llc.memory.read_line(address)
+    assert llc.request(3, False, line_address(1, 9, 0x32)) == (True, 0, "victim_error")
+    assert bank.sets[9][3].valid and bank.sets[9][3].dirty and bank.sets[9][3].tag == 0x31
+    assert bank.writebacks == 0 and llc.memory.read_line(address) == before
+    assert llc.request(3, False, address + 8) == (True, 0, "hit"), "the bad word still reports"
+    llc.config.write(ECC_INJECT, INJECT_SINGLE | (1 << 5))
+    llc.request(3, True, line_address(1, 10, 0x31), 0x55)
+    llc.config.write(ECC_INJECT, 0)
+    assert llc.request(3, False, line_address(1, 10, 0x32))[0] is False
+    assert llc.memory.read_line(line_address(1, 10, 0x31))[0] == 0x55, "single errors are corrected"
 
 
 def check_budgets(llc):
@@ -585,12 +629,12 @@ def check_miss_bound(llc):
     table = SlotTable.default()
     base = miss_bound(table, fill_lines=2)
     assert base["flits_ahead"] == 47 and base["rounds"] == 4
-    assert base["worst"] == 1232, base["worst"]
-    assert all(v == 1232 for v in base["bounds"].values())
+    assert base["worst"] == 1236, base["worst"]
+    assert all(v == 1236 for v in base["bounds"].values())
     slow = miss_bound(table, fill_lines=2, read_latency=40, write_latency=40)
     assert slow["worst"] - base["worst"] == 5 * 45 + 4 * 45
     widths = [miss_bound(table, fill_lines=f)["worst"] for f in (1, 2, 3, 4)]
-    assert widths == [1425, 1232, 1318, 1176], widths
+    assert widths == [1433, 1236, 1321, 1178], widths
     uneven = Config()
     uneven.write(8 * 4, encode_entry([6, 0, 2, 4]))
     uneven.write(SLOT_COMMIT, 0)
@@ -617,7 +661,9 @@ TESTS = [
     ("way partition and replacement", check_way_partition),
     ("write-back of a dirty victim", check_writeback),
     ("SEC-DED injection", check_ecc),
-    ("tag parity injection", check_tag_parity),
+    ("tag parity in a clean way", check_tag_parity_clean),
+    ("tag parity in a dirty way", check_tag_parity_dirty),
+    ("victim read with a double error", check_victim_double_error),
     ("budgets", check_budgets),
     ("scheduler fairness per bank", check_scheduler_fairness),
     ("miss bound", check_miss_bound),
