@@ -22,9 +22,9 @@ module ordesa_llc_tb;
   localparam int FILL_LINES = 2;
   localparam int SLOT_DISTANCE = 8;
 
-  // The shadow table takes effect at the first cycle with counter 0 after
-  // the commit's response, which is shown in cycle 8 of its slot
-  localparam int COMMIT_EFFECT = RESPONSE_CYCLE + 1;
+  // The shadow table takes effect at the first cycle with counter 0 at or
+  // after cycle 5 of the commit's slot
+  localparam int COMMIT_EFFECT = 5;
 
   localparam int EXPECT_OK = 0;
   localparam int EXPECT_ERROR = 1;
@@ -204,6 +204,7 @@ module ordesa_llc_tb;
     bit        config_packet;
     bit        check_data;
     bit        foreign_word;
+    bit        across_mem_reset;
     bit [63:0] expect_data;
     longint    accepted;
     longint    model_pop;
@@ -240,6 +241,7 @@ module ordesa_llc_tb;
   int     max_miss_latency = 0;
   int     hits_seen = 0;
   int     responses_seen = 0;
+  int     responses_of [REQUESTERS];
   int     error_responses = 0;
   bit     window_open = 0;
   int     window_responses = 0;
@@ -327,10 +329,19 @@ module ordesa_llc_tb;
     return 0;
   endfunction
 
-  // Mark every word written so far as unknown (data lost by a reset)
+  // Mark every word written so far as unknown (data lost by a reset). A read
+  // accepted before the reset and still open may return the line as it was
+  // or what memory holds, so it is held only to a value its word once had.
   function automatic void forget_written_words();
     foreach (expected_word[index])
       unknown_word[index] = 1;
+    for (int r = 0; r < REQUESTERS; r++)
+      for (int t = 0; t < TAGS; t++)
+        if (inflight_live[r][t] && !inflight[r][t].write && !inflight[r][t].config_packet) begin
+          inflight[r][t].check_data = 0;
+          inflight[r][t].foreign_word = 1;
+          inflight[r][t].across_mem_reset = 1;
+        end
   endfunction
 
   // Take the DRAM contents as the truth after a core reset
@@ -404,6 +415,10 @@ module ordesa_llc_tb;
   bit     model_busy [REQUESTERS][BANKS];
   int     model_busy_tag [REQUESTERS][BANKS];
 
+  // Finished writes with their pops, kept while a case logs them
+  bit       log_writes = 0;
+  request_t write_log [$];
+
   function automatic void model_reset();
     for (int r = 0; r < REQUESTERS; r++) begin
       model_queue[r].delete();
@@ -432,6 +447,8 @@ module ordesa_llc_tb;
     for (int b = 0; b < BANKS; b++)
       if (model_busy[requester][b] && model_busy_tag[requester][b] == tag)
         return;
+    if (log_writes && tag_busy[requester][tag] && inflight[requester][tag].write)
+      write_log.push_back(inflight[requester][tag]);
     tag_busy[requester][tag] = 0;
   endfunction
 
@@ -690,6 +707,7 @@ module ordesa_llc_tb;
     inflight_live[requester][tag] = 0;
     live_count[requester]--;
     responses_seen++;
+    responses_of[requester]++;
     if (window_open)
       window_responses++;
     if (error)
@@ -716,7 +734,7 @@ module ordesa_llc_tb;
       if (data !== request.expect_data)
         fail($sformatf("requester %0d tag %0d read %08h: got %016h, expected %016h",
                        requester, tag, request.addr, data, request.expect_data));
-    end else if (request.foreign_word && !(unknown_word.exists(index) && unknown_word[index])) begin
+    end else if (request.foreign_word && (request.across_mem_reset || !(unknown_word.exists(index) && unknown_word[index]))) begin
       if (!seen_in_history(index, data))
         fail($sformatf("requester %0d tag %0d read %08h: got %016h, which that word never held",
                        requester, tag, request.addr, data));
@@ -1019,7 +1037,8 @@ module ordesa_llc_tb;
     timing_relaxed_until = cycle;
   endtask
 
-  // Miss bound of the specification, from the DRAM figures seen in the run
+  // Miss bound of the specification at the bench's clock periods, from the
+  // DRAM figures seen so far in the run
   function automatic int miss_bound();
     real k;
     int  queued;
@@ -1031,14 +1050,28 @@ module ordesa_llc_tb;
     int  round;
     k = mem_period / core_period;
     queued = 24 * FILL_LINES - 1;
-    bank_turn = 4 * 6;
-    read_time = 8 + int'($ceil(k * (4 + (queued + 1) * dram_max_ready_wait + dram_max_read_time)));
-    writeback_time = 12 + int'($ceil(k * (4 + (queued + 5) * dram_max_ready_wait + dram_max_write_time)));
-    fill_held = read_time + 2 * SLOT_DISTANCE + 8;
+    bank_turn = 4 * 5;
+    read_time = 10 + int'($ceil(k * (4 + (queued + 1) * dram_max_ready_wait + dram_max_read_time)));
+    writeback_time = 14 + int'($ceil(k * (4 + (queued + 5) * dram_max_ready_wait + dram_max_write_time)));
+    fill_held = read_time + 2 * SLOT_DISTANCE + 9;
     victim_held = read_time + SLOT_DISTANCE + 8 + FILL_LINES * bank_turn + writeback_time + 2;
     round = (fill_held > victim_held ? fill_held : victim_held) + 2 * FILL_LINES * bank_turn;
-    return 5 + ((8 + FILL_LINES - 1) / FILL_LINES) * round + read_time + 2 * SLOT_DISTANCE + 9;
+    return 6 + ((8 + FILL_LINES - 1) / FILL_LINES) * round + read_time + 2 * SLOT_DISTANCE + 9;
   endfunction
+
+  // Check one miss against the bound, from the slot that popped it
+  task automatic check_miss_bound(string case_name, int requester, int tag);
+    longint latency;
+    if (inflight_live[requester][tag] || inflight[requester][tag].model_pop < 0)
+      fail($sformatf("%s: requester %0d tag %0d has no response to measure", case_name, requester, tag));
+    latency = inflight[requester][tag].responded - inflight[requester][tag].model_pop;
+    progress($sformatf("%s: requester %0d miss on %08h answered %0d cycles after its slot, bound %0d",
+                       case_name, requester, inflight[requester][tag].addr, latency, miss_bound()));
+    if (latency > miss_bound())
+      fail($sformatf("%s: requester %0d miss on %08h took %0d cycles from its slot at %0d, above the bound of %0d",
+                     case_name, requester, inflight[requester][tag].addr, latency,
+                     inflight[requester][tag].model_pop, miss_bound()));
+  endtask
 
   // ------------------------------------------------------------------
   // Tests
@@ -1165,6 +1198,8 @@ module ordesa_llc_tb;
   // Misses and writebacks under AXI backpressure
   task automatic test_miss_backpressure();
     case_miss_grant_twice();
+    case_writeback_out_of_budget();
+    case_miss_pointer_per_bank();
     set_budgets(64);
     dram_profile(40, 10, 60, 4, 40, 30, 1);
     for (int r = 0; r < REQUESTERS; r++) begin
@@ -1199,6 +1234,8 @@ module ordesa_llc_tb;
     bit [31:0] line_addr;
     longint    first_slot;
     int        bank;
+
+    case_victim_under_shared_writes();
 
     // Two requesters write one line in adjacent slots (OP-1)
     for (int pass = 0; pass < 2; pass++) begin
@@ -1747,7 +1784,8 @@ module ordesa_llc_tb;
     wait_all_idle();
   endtask
 
-  // victim_with_pending_write: a way with a pending write is not a victim
+  // victim_with_pending_write: a victim holding another requester's pending
+  // write is evicted with that write's data
   task automatic case_victim_with_pending_write();
     bit [31:0] a;
     bit [31:0] b;
@@ -1764,6 +1802,105 @@ module ordesa_llc_tb;
     expect_writeback("victim_with_pending_write", a, 1, 64'h9);
     read(2, a);
     wait_all_idle();
+  endtask
+
+  // victim_under_shared_writes: requesters 1 to 7 keep writing a line that
+  // sits in requester 0's only way while requester 0 misses in that set. The
+  // miss takes the way in its own lookup, the writes popped before that
+  // lookup reach the writeback, and the later ones fetch the line again.
+  bit writers_on = 0;
+
+  task automatic case_victim_under_shared_writes();
+    bit [31:0] shared;
+    bit [31:0] other;
+    bit [63:0] snapshot [8];
+    longint    snapshot_pop [8];
+    longint    lookup;
+    longint    stop;
+    int        tag;
+    int        pending_at_lookup;
+    progress("case victim_under_shared_writes");
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+    shared = make_addr(19'h01A00, 5, 0, 0);
+    other = make_addr(19'h01A01, 5, 0, 0);
+    read(0, shared);
+    wait_all_idle();
+
+    // Start the writers, each on its own word, as fast as their slots allow
+    write_log.delete();
+    log_writes = 1;
+    writers_on = 1;
+    for (int r = 1; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          int count;
+          count = 0;
+          while (writers_on) begin
+            if (send_queue[requester].size() + live_count[requester] < 2) begin
+              write(requester, word_of(shared, requester), {16'hC4C4, 8'(requester), 8'h00, 32'(count)});
+              count++;
+            end else begin
+              @(tick);
+            end
+          end
+          workers--;
+        end
+      join_none
+    end
+    wait_cycles(100);
+
+    // Miss in the set and keep the writers going past the bound
+    read(0, other);
+    tag = last_tag(0);
+    stop = cycle + miss_bound() + 200;
+    progress($sformatf("requester 0 misses while seven requesters write the line, writers stop in cycle %0d", stop));
+    while (cycle < stop)
+      wait_cycles(1);
+    writers_on = 0;
+    wait (workers == 0);
+    wait_all_idle();
+    wait_cycles(MODEL_LAG + 2);
+    log_writes = 0;
+    check_miss_bound("victim_under_shared_writes", 0, tag);
+
+    // Take the last write of each word popped before the miss's lookup
+    lookup = inflight[0][tag].model_pop;
+    pending_at_lookup = 0;
+    for (int w = 0; w < 8; w++) begin
+      snapshot[w] = initial_word(word_index(word_of(shared, w)));
+      snapshot_pop[w] = -1;
+    end
+    foreach (write_log[i]) begin
+      int w;
+      w = int'(write_log[i].addr[5:3]);
+      if (write_log[i].addr[31:6] != shared[31:6] || write_log[i].model_pop >= lookup)
+        continue;
+      if (write_log[i].model_pop > snapshot_pop[w]) begin
+        snapshot_pop[w] = write_log[i].model_pop;
+        snapshot[w] = write_log[i].wdata;
+      end
+      if (write_log[i].model_pop > lookup - SLOT_DISTANCE)
+        pending_at_lookup++;
+    end
+    progress($sformatf("%0d writes logged, %0d still owed a write-back at the miss's lookup in cycle %0d",
+                       write_log.size(), pending_at_lookup, lookup));
+    if (pending_at_lookup == 0)
+      fail("victim_under_shared_writes: no write was pending at requester 0's lookup, so the case was not set up");
+
+    // Check for one writeback with those words and one fetch for the later writes
+    if (writes_of(shared) != 1)
+      fail($sformatf("victim_under_shared_writes: %0d AWs for the shared line, expected 1", writes_of(shared)));
+    for (int w = 0; w < 8; w++)
+      if (dram_read_word(word_index(word_of(shared, w))) !== snapshot[w])
+        fail($sformatf("victim_under_shared_writes: the writeback carried %016h in word %0d, not %016h, the last write popped before the lookup",
+                       dram_read_word(word_index(word_of(shared, w))), w, snapshot[w]));
+    expect_reads("victim_under_shared_writes", shared, 2);
+    for (int w = 0; w < 8; w++)
+      read(0, word_of(shared, w));
+    wait_all_idle();
+    write_log.delete();
   endtask
 
   // Every requester's pending-write entry meets a miss into every way: the
@@ -1915,6 +2052,157 @@ module ordesa_llc_tb;
     check_timed_pops("miss_grant_twice");
     for (int r = 0; r < 3; r++)
       expect_reads("miss_grant_twice", case_line(12, r, 6), 1);
+  endtask
+
+  // writeback_out_of_budget: requesters 1 and 2 spend a budget of 1 on misses
+  // with dirty victims in bank 0, and requester 3 then misses there twice with
+  // dirty victims of its own while 1 and 2 wait for the next reload
+  function automatic bit [31:0] budget_line(int requester, int set_index, int fresh);
+    return make_addr(19'h03100 + 19'(16 * fresh + requester), 20 + set_index, 0, 0);
+  endfunction
+
+  function automatic bit [63:0] budget_data(int requester, int set_index);
+    return 64'hB0D0_0000_0000_0000 | 64'(16 * requester + set_index);
+  endfunction
+
+  task automatic case_writeback_out_of_budget();
+    int tag;
+    progress("case writeback_out_of_budget");
+    dram_profile(100, 8, 0, 4, 0, 0, 0);
+
+    // Leave two dirty lines of requesters 1 to 3 in sets 20 and 21
+    for (int r = 1; r < 4; r++)
+      for (int s = 0; s < 2; s++)
+        write(r, budget_line(r, s, 0), budget_data(r, s));
+    wait_all_idle();
+
+    // Give requesters 1 and 2 a budget of 1 from the next reload on
+    configure(16'h0280, 64'd4096);
+    configure(16'h0208, 64'd1);
+    configure(16'h0210, 64'd1);
+    wait_idle(0);
+    wait_cycles(300);
+
+    // Spend them on the first miss, so that the second waits for the reload
+    for (int r = 1; r < 3; r++)
+      for (int s = 0; s < 2; s++)
+        read(r, budget_line(r, s, 1));
+    for (int i = 0; i < 2000 && send_queue[1].size() + live_count[1] + send_queue[2].size() + live_count[2] > 2; i++)
+      wait_cycles(1);
+    wait_cycles(40);
+    for (int r = 1; r < 3; r++)
+      if (live_count[r] != 1)
+        fail($sformatf("writeback_out_of_budget: requester %0d has %0d misses open, not one held by its budget",
+                       r, live_count[r]));
+
+    // Miss twice on requester 3 with dirty victims
+    for (int s = 0; s < 2; s++) begin
+      read(3, budget_line(3, s, 1));
+      tag = last_tag(3);
+      wait_idle(3, 8000);
+      wait_cycles(MODEL_LAG + 2);
+      check_miss_bound("writeback_out_of_budget", 3, tag);
+    end
+    for (int s = 0; s < 2; s++)
+      expect_writeback("writeback_out_of_budget", budget_line(3, s, 0), 1, budget_data(3, s));
+
+    // Check that the spent budgets held the misses but not their writebacks
+    for (int r = 1; r < 3; r++) begin
+      if (live_count[r] == 0)
+        fail($sformatf("writeback_out_of_budget: requester %0d's second miss was served before the reload", r));
+      if (writes_of(budget_line(r, 0, 0)) != 1)
+        fail($sformatf("writeback_out_of_budget: requester %0d's dirty victim was not written back while its budget was spent", r));
+    end
+
+    // Put the budgets back before the reload that frees the waiting misses
+    configure(16'h0208, 64'd8);
+    configure(16'h0210, 64'd8);
+    configure(16'h0280, 64'd256);
+    wait_idle(0);
+    wait_idle(1, 6000);
+    wait_idle(2, 6000);
+    for (int r = 1; r < 3; r++)
+      for (int s = 0; s < 2; s++)
+        expect_writeback("writeback_out_of_budget", budget_line(r, s, 0), 1, budget_data(r, s));
+    wait_cycles(300);
+  endtask
+
+  // miss_pointer_per_bank: requesters 5, 6 and 7 keep both fill entries of
+  // bank 0 busy while requester 4 is granted on banks 1 to 3, so that a
+  // pointer shared by the banks would pass requester 3 at every grant.
+  // Requester 3's misses on bank 0 must still come within the bound.
+  bit pattern_on = 0;
+
+  function automatic bit [31:0] pattern_line(int requester, int count);
+    if (requester == 4)
+      return make_addr(19'h03400 + 19'(8 * (count / 96) + requester), (count / 3) % 32, 1 + count % 3, requester);
+    return make_addr(19'h03400 + 19'(8 * (count / 32) + requester), count % 32, 0, requester);
+  endfunction
+
+  task automatic case_miss_pointer_per_bank();
+    int tag;
+    int answered_before [REQUESTERS];
+    int answered_meanwhile [REQUESTERS];
+    progress("case miss_pointer_per_bank");
+    for (int r = 0; r < REQUESTERS; r++)
+      answered_meanwhile[r] = 0;
+    dram_profile(100, 8, 0, 4, 0, 0, 0);
+    set_budgets(255);
+    wait_cycles(300);
+
+    // Start the pattern
+    pattern_on = 1;
+    for (int r = 4; r < REQUESTERS; r++) begin
+      workers++;
+      fork
+        automatic int requester = r;
+        begin
+          int count;
+          count = 0;
+          while (pattern_on) begin
+            if (send_queue[requester].size() + live_count[requester] < (requester == 4 ? 3 : 2)) begin
+              read(requester, pattern_line(requester, count));
+              count++;
+            end else begin
+              @(tick);
+            end
+          end
+          workers--;
+        end
+      join_none
+    end
+    wait_cycles(200);
+
+    // Miss four times on requester 3 in bank 0, each after the last is answered
+    for (int i = 0; i < 4; i++) begin
+      longint stop;
+      for (int r = 4; r < REQUESTERS; r++)
+        answered_before[r] = responses_of[r];
+      read(3, make_addr(19'h03500 + 19'(i), 4 * i + 1, 0, 3));
+      tag = last_tag(3);
+      stop = cycle + miss_bound() + 400;
+      while (!requester_idle(3) && cycle < stop)
+        wait_cycles(1);
+      if (!requester_idle(3))
+        break;
+      for (int r = 4; r < REQUESTERS; r++)
+        answered_meanwhile[r] += responses_of[r] - answered_before[r];
+      wait_cycles(MODEL_LAG + 2);
+      check_miss_bound("miss_pointer_per_bank", 3, tag);
+    end
+
+    // Measure a starved miss once the pattern stops
+    pattern_on = 0;
+    wait (workers == 0);
+    wait_all_idle();
+    wait_cycles(MODEL_LAG + 2);
+    check_miss_bound("miss_pointer_per_bank", 3, tag);
+
+    // Check that the pattern ran while requester 3 waited
+    progress($sformatf("requesters 4 to 7 had %0d, %0d, %0d and %0d misses answered while requester 3 waited",
+                       answered_meanwhile[4], answered_meanwhile[5], answered_meanwhile[6], answered_meanwhile[7]));
+    if (answered_meanwhile[4] < 4 || answered_meanwhile[5] + answered_meanwhile[6] + answered_meanwhile[7] < 4)
+      fail("miss_pointer_per_bank: requesters 4 to 7 did not keep missing while requester 3 waited");
   endtask
 
   // owed_work_close_slots: slots less than four cycles apart are left idle
@@ -2106,6 +2394,7 @@ module ordesa_llc_tb;
     configure(16'h0280, 64'd256);
     wait_all_idle();
     refused_commits();
+    case_slot_table_swap();
   endtask
 
   // A commit is refused while the shadow leaves one requester without a slot
@@ -2128,6 +2417,155 @@ module ordesa_llc_tb;
         configure(16'(8 * (entry + 8 * half)), 64'(table_entry(table_bits, entry + 8 * half)));
     end
     wait_idle(0);
+  endtask
+
+  // slot_table_swap: requester 1 has bank 0 only in entry 0 and requester 2
+  // only in entry 15, and the new table swaps them. Every shadow packet leaves
+  // one of them without a slot, yet each is accepted, and the commit makes the
+  // whole table live at one wrap.
+  function automatic bit table_legal(slot_table_t table_bits);
+    bit [REQUESTERS-1:0] seen [BANKS];
+    for (int b = 0; b < BANKS; b++)
+      seen[b] = '0;
+    for (int e = 0; e < 16; e++) begin
+      bit [REQUESTERS-1:0] in_entry;
+      in_entry = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        logic [3:0] field;
+        field = table_bits[16 * e + 4 * b +: 4];
+        if (!field[3])
+          continue;
+        if (in_entry[field[2:0]])
+          return 0;
+        in_entry[field[2:0]] = 1;
+        seen[b][field[2:0]] = 1;
+      end
+    end
+    for (int b = 0; b < BANKS; b++)
+      if (seen[b] != '1)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic slot_table_t swap_table(bit swapped);
+    slot_table_t table_bits;
+    int          bank0 [16];
+    bank0 = '{1, 0, 3, 4, 5, 6, 7, 0, 3, 4, 5, 6, 7, 0, 3, 2};
+    if (swapped) begin
+      bank0[0] = 2;
+      bank0[15] = 1;
+    end
+    table_bits = default_table();
+    for (int e = 0; e < 16; e++)
+      table_bits[16 * e +: 4] = {1'b1, 3'(bank0[e])};
+
+    // Keep requesters 1 and 2 off the other banks of entries 0 and 15
+    table_bits[16 * 0 + 4 +: 4] = {1'b1, 3'd0};
+    table_bits[16 * 15 + 4 +: 4] = {1'b1, 3'd7};
+    return table_bits;
+  endfunction
+
+  // Read one line of requesters 1 and 2 on bank 0, both ready to pop at a
+  // wrap, and check which of entries 0 and 15 each one got
+  task automatic check_swap_slots(string step, bit [31:0] line_one, bit [31:0] line_two, bit swapped);
+    longint wrap;
+    int     tag_one;
+    int     tag_two;
+    wrap = next_entry(0, cycle + 12);
+    read(1, line_one, wrap - 3);
+    tag_one = last_tag(1);
+    read(2, line_two, wrap - 3);
+    tag_two = last_tag(2);
+    wait_idle(1);
+    wait_idle(2);
+    if (response_cycle(1, tag_one) != wrap + (swapped ? 15 : 0) + RESPONSE_CYCLE ||
+        response_cycle(2, tag_two) != wrap + (swapped ? 0 : 15) + RESPONSE_CYCLE)
+      fail($sformatf("slot_table_swap, %s: reads ready at the wrap in cycle %0d were answered in cycles %0d (requester 1) and %0d (requester 2), not %0d and %0d",
+                     step, wrap, response_cycle(1, tag_one), response_cycle(2, tag_two),
+                     wrap + (swapped ? 15 : 0) + RESPONSE_CYCLE, wrap + (swapped ? 0 : 15) + RESPONSE_CYCLE));
+  endtask
+
+  task automatic case_slot_table_swap();
+    slot_table_t first_table;
+    slot_table_t swapped_table;
+    slot_table_t broken;
+    bit [31:0]   line_one;
+    bit [31:0]   line_two;
+    longint      commit_slot;
+    longint      switch_cycle;
+    int          commit_tag;
+    int          tag_one;
+    int          tag_two;
+    progress("case slot_table_swap");
+    first_table = swap_table(0);
+    swapped_table = swap_table(1);
+    broken = swapped_table;
+    broken[16 * 15 +: 4] = 4'h0;
+    if (!table_legal(first_table) || !table_legal(swapped_table) || table_legal(broken))
+      fail("slot_table_swap: the tables of the case are not as meant");
+    line_one = make_addr(19'h00950, 3, 0, 1);
+    line_two = make_addr(19'h00952, 3, 0, 2);
+    read(1, line_one);
+    read(2, line_two);
+    wait_all_idle();
+
+    // Load the table with one bank 0 slot each for requesters 1 and 2
+    write_shadow(first_table);
+    commit_table(first_table);
+    wait_cycles(80);
+    check_swap_slots("first table", line_one, line_two, 0);
+
+    // Write the swapped entries one packet at a time, each accepted
+    progress("slot_table_swap: shadow packets that each leave a requester without a slot");
+    configure(16'h0000, 64'(table_entry(swapped_table, 0)));
+    wait_idle(0);
+    check_swap_slots("entry 0 in the shadow only", line_one, line_two, 0);
+    configure(16'h0078, 64'(table_entry(swapped_table, 15)));
+    for (int e = 1; e < 15; e++)
+      configure(16'(8 * e), 64'(table_entry(swapped_table, e)));
+    wait_idle(0);
+    check_swap_slots("whole table in the shadow only", line_one, line_two, 0);
+
+    // Commit in a known slot of requester 0 on bank 2
+    wait_cycles(MODEL_LAG + 2);
+    commit_slot = next_slot(0, 2, cycle + 12);
+    push(0, 1, 32'hFFFF_0080, 64'd0, 8'hFF, commit_slot - 4, EXPECT_OK, 1);
+    commit_tag = last_tag(0);
+    switch_cycle = next_entry(0, commit_slot + COMMIT_EFFECT);
+    table_start.push_back(switch_cycle);
+    table_value.push_back(swapped_table);
+    timing_relaxed_until = switch_cycle + 64;
+
+    // Requester 2's last old slot is the cycle before the wrap, and requester
+    // 1's first new one is entry 15 of the first new round
+    read(2, line_two, switch_cycle - 4);
+    tag_two = last_tag(2);
+    read(1, line_one, switch_cycle - 3);
+    tag_one = last_tag(1);
+    wait_all_idle();
+    progress($sformatf("slot_table_swap: commit in cycle %0d, new table expected from cycle %0d", commit_slot, switch_cycle));
+    if (response_cycle(0, commit_tag) != commit_slot + RESPONSE_CYCLE)
+      fail($sformatf("slot_table_swap: the commit timed for cycle %0d was answered in cycle %0d", commit_slot,
+                     response_cycle(0, commit_tag)));
+    if (response_cycle(2, tag_two) != switch_cycle - 1 + RESPONSE_CYCLE ||
+        response_cycle(1, tag_one) != switch_cycle + 15 + RESPONSE_CYCLE)
+      fail($sformatf("slot_table_swap: around the switch in cycle %0d, requester 2 was answered in cycle %0d and requester 1 in cycle %0d, not %0d and %0d",
+                     switch_cycle, response_cycle(2, tag_two), response_cycle(1, tag_one),
+                     switch_cycle - 1 + RESPONSE_CYCLE, switch_cycle + 15 + RESPONSE_CYCLE));
+    check_swap_slots("swapped table", line_one, line_two, 1);
+
+    // Commit a shadow that leaves requester 1 out of bank 0, which is refused
+    progress("slot_table_swap: commit of an illegal shadow");
+    configure(16'h0078, 64'(table_entry(broken, 15)));
+    configure(16'h0080, 64'd0, EXPECT_ERROR);
+    wait_idle(0);
+    wait_cycles(40);
+    check_swap_slots("after the refused commit", line_one, line_two, 1);
+
+    // Go back to the default table
+    write_shadow(default_table());
+    commit_table(default_table());
+    wait_all_idle();
   endtask
 
   function automatic bit [31:0] parity_line(int requester);
@@ -2327,8 +2765,9 @@ module ordesa_llc_tb;
 
     ecc_dirty_lines();
 
-    // Tag parity error drops the way, in each way of bank 0
-    progress("tag parity error in every way");
+    // Drop and fetch again a clean line with a bad tag parity bit, in each
+    // way of bank 0
+    progress("tag parity error on a clean line in every way");
     configure(16'h0300, 64'h14);
     wait_idle(0);
     for (int r = 0; r < REQUESTERS; r++)
@@ -2337,22 +2776,125 @@ module ordesa_llc_tb;
     wait_cycles(20);
     configure(16'h0300, 64'h0);
     wait_idle(0);
-    for (int r = 0; r < REQUESTERS; r++)
-      read(r, parity_line(r) | 32'(4 << 3), 0, EXPECT_ERROR);
-    wait_all_idle();
     for (int r = 0; r < REQUESTERS; r++) begin
       forget_line(line_of(parity_line(r)));
       parity_reads[r] = reads_of(parity_line(r));
       read(r, parity_line(r) | 32'(4 << 3));
-      read(r, parity_line(r) | 32'(1 << 3));
     end
     wait_all_idle();
     kept_way = -1;
     for (int r = 0; r < REQUESTERS; r++)
-      if (reads_of(parity_line(r)) == parity_reads[r])
+      if (reads_of(parity_line(r)) != parity_reads[r] + 1)
         kept_way = r;
     if (kept_way >= 0)
-      fail($sformatf("the way of requester %0d with a tag parity error was not dropped", kept_way));
+      fail($sformatf("the clean line of requester %0d with a tag parity error was fetched %0d times, not once",
+                     kept_way, reads_of(parity_line(kept_way)) - parity_reads[kept_way]));
+
+    // Check that the line fetched again has a good tag and hits
+    for (int r = 0; r < REQUESTERS; r++) begin
+      parity_reads[r] = reads_of(parity_line(r));
+      read(r, parity_line(r) | 32'(1 << 3));
+    end
+    wait_all_idle();
+    for (int r = 0; r < REQUESTERS; r++)
+      if (reads_of(parity_line(r)) != parity_reads[r])
+        fail($sformatf("the line of requester %0d fetched again after a tag parity error missed once more", r));
+
+    case_tag_parity_dirty_way();
+    case_victim_double_error();
+  endtask
+
+  // tag_parity_error, dirty way: the line's address is lost, so the way is
+  // kept and never hits, and every lookup in the set that hits no other way
+  // fails without changing anything
+  task automatic case_tag_parity_dirty_way();
+    bit [31:0] good;
+    bit [31:0] lost;
+    bit [31:0] fresh;
+    progress("case tag_parity_error, dirty way");
+    good = make_addr(19'h00A50, 25, 1, 0);
+    lost = make_addr(19'h00A51, 25, 1, 0);
+    fresh = make_addr(19'h00A52, 25, 1, 0);
+
+    // Hold a dirty line with a good tag in way 6
+    write(6, word_of(good, 1), 64'h6666_0000_0A50_0001);
+    wait_idle(6);
+
+    // Refill way 5 with a bad tag parity bit and make it dirty
+    configure(16'h0300, 64'h24);
+    wait_idle(0);
+    write(5, lost, 64'h5555_0000_0A51_0000);
+    wait_idle(5);
+    wait_cycles(40);
+    configure(16'h0300, 64'h0);
+    wait_idle(0);
+
+    // Look up lines that hit no other way, which fail
+    read(5, lost, 0, EXPECT_ERROR);
+    write(5, word_of(lost, 1), 64'h5555_0000_0A51_0001, 8'hFF, 0, EXPECT_ERROR);
+    read(3, fresh, 0, EXPECT_ERROR);
+    read(7, word_of(lost, 3), 0, EXPECT_ERROR);
+    wait_all_idle();
+
+    // Hit the other way, which goes on normally
+    read(6, word_of(good, 1));
+    read(2, good);
+    write(6, word_of(good, 2), 64'h6666_0000_0A50_0002);
+    read(6, word_of(good, 2));
+    wait_all_idle();
+
+    // Check that nothing was fetched or written back for the set
+    read(3, fresh, 0, EXPECT_ERROR);
+    wait_all_idle();
+    wait_cycles(300);
+    expect_reads("tag_parity_error", good, 1);
+    expect_reads("tag_parity_error", lost, 1);
+    expect_reads("tag_parity_error", fresh, 0);
+    if (writes_of(lost) != 0)
+      fail($sformatf("tag_parity_error: the dirty line with a bad tag parity bit was written back %0d times", writes_of(lost)));
+    if (writes_of(good) != 0)
+      fail("tag_parity_error: the good dirty line in the set was written back though nothing evicted it");
+  endtask
+
+  // victim_double_error: a dirty line takes a double error in word 2, which
+  // is never read, and a miss then picks it as its victim. The eviction is
+  // cancelled, the line stays and the miss fails.
+  task automatic case_victim_double_error();
+    bit [31:0] kept;
+    bit [31:0] missing;
+    progress("case victim_double_error");
+    kept = make_addr(19'h00A40, 24, 3, 0);
+    missing = make_addr(19'h00A41, 24, 3, 0);
+
+    // Make the line dirty, then plant a double error in word 2 alone
+    write(4, kept, 64'h4444_0000_0A40_0000);
+    wait_idle(4);
+    configure(16'h0300, 64'h82);
+    wait_idle(0);
+    write(4, word_of(kept, 2), 64'h4444_0000_0A40_0002);
+    wait_idle(4);
+    wait_cycles(40);
+    configure(16'h0300, 64'h0);
+    wait_idle(0);
+
+    // Evict it without reading word 2
+    read(4, missing, 0, EXPECT_ERROR);
+    wait_idle(4);
+    wait_cycles(300);
+    if (writes_of(kept) != 0)
+      fail("victim_double_error: the line with a double error was written back");
+
+    // Check that the line is still held, dirty, with its error
+    read(4, kept);
+    read(5, word_of(kept, 1));
+    read(4, word_of(kept, 2), 0, EXPECT_ERROR);
+    read(6, word_of(kept, 3));
+    read(4, missing, 0, EXPECT_ERROR);
+    wait_all_idle();
+    wait_cycles(300);
+    expect_reads("victim_double_error", kept, 1);
+    if (writes_of(kept) != 0)
+      fail("victim_double_error: the line with a double error was written back");
   endtask
 
   // Drop everything in flight on the requester side at a core reset
@@ -2497,6 +3039,7 @@ module ordesa_llc_tb;
     for (int r = 0; r < REQUESTERS; r++) begin
       presenting[r] = 0;
       live_count[r] = 0;
+      responses_of[r] = 0;
       mask_union[r] = 8'(1 << r);
       for (int t = 0; t < TAGS; t++) begin
         tag_busy[r][t] = 0;
