@@ -208,6 +208,7 @@ module bank_control #(
   logic [1:0]   s2_fill;
   logic [2:0]   s2_victim_way;
   logic         s2_victim_found;
+  logic [7:0]   s2_pending_ways;
   logic [1:0]   s2_vb;
   logic [18:0]  s2_evict_tag;
   logic         s2_evict_dirty;
@@ -225,7 +226,7 @@ module bank_control #(
   logic [3:0]   s3_rtag;
   logic         s3_hit;
   logic [2:0]   s3_hit_way;
-  logic         s3_parity_error;
+  logic         s3_tag_error;
   logic         s3_victim_load;
   logic [1:0]   s3_vb;
   logic [1:0]   s3_fill;
@@ -241,8 +242,11 @@ module bank_control #(
   logic [7:0]   s4_wstrb;
   logic [3:0]   s4_rtag;
   logic         s4_hit;
-  logic         s4_parity_error;
+  logic         s4_tag_error;
   logic         s4_merge;
+  logic         s4_victim_load;
+  logic         s4_victim_error;
+  logic [1:0]   s4_vb;
   logic [1:0]   s4_fill;
   logic [127:0] s4_row;
   logic [63:0]  s4_check;
@@ -346,7 +350,8 @@ module bank_control #(
 
   // Choose the victim candidate a cycle ahead, to keep it off the lookup path.
   // A lookup one slot ahead in the same set may take its candidate, so that
-  // way is left out here whatever the lookup turns out to be.
+  // way is left out here whatever the lookup turns out to be. Pending writes
+  // do not hold a way back, they only make the victim dirty.
   always_comb begin
     s1_reserved_ways = 8'd0;
     for (int i = 0; i < 8; i++) begin
@@ -367,7 +372,7 @@ module bank_control #(
     end
   end
 
-  assign s1_allowed = way_mask[8 * s1_owner +: 8] & ~s1_reserved_ways & ~s1_pending_ways;
+  assign s1_allowed = way_mask[8 * s1_owner +: 8] & ~s1_reserved_ways;
 
   bank_replacement u_replacement (
     .clk          (clk),
@@ -405,6 +410,7 @@ module bank_control #(
     s2_way <= s1_way;
     s2_victim_way <= s1_victim_way;
     s2_victim_found <= s1_victim_found;
+    s2_pending_ways <= s1_pending_ways;
     s2_vb <= request_vb[s1_owner];
     s2_evict_tag <= request_victim_tag[s1_owner];
     s2_evict_dirty <= request_victim_dirty[s1_owner];
@@ -422,12 +428,15 @@ module bank_control #(
   logic [7:0]   s2_parity_vector;
   logic [2:0]   s2_hit_way;
   logic         s2_hit;
-  logic         s2_parity_error;
+  logic         s2_poisoned;
+  logic         s2_tag_error;
   logic [1:0]   s2_quarter;
   logic         s2_miss;
   logic         s2_line_busy;
   logic         s2_victim_taken;
+  logic         s2_victim_pending;
   logic         s2_victim_dirty;
+  logic         s2_victim_read;
   logic         s2_miss_accept;
   logic [18:0]  s2_victim_tag;
   logic [19:0]  s2_other_half;
@@ -448,7 +457,7 @@ module bank_control #(
   );
 
   assign s2_hit = |s2_hit_vector;
-  assign s2_parity_error = |s2_parity_vector;
+  assign s2_poisoned = |(s2_parity_vector & s2_way_dirty);
   assign s2_lookup = (s2_action == ACTION_LOOKUP);
   assign s2_quarter = s2_word[2:1];
 
@@ -472,13 +481,23 @@ module bank_control #(
     end
   end
 
-  // Drop the candidate if the write hit one slot ahead took its way
+  // Count a victim dirty while another requester's write holds it
+  // The write hit one slot ahead is not yet in the pending-write entries,
+  // and its write-back sets the dirty bit only later.
   assign s2_victim_taken = s3_write_hit & (s3_set == s2_set) & (s3_hit_way == s2_victim_way);
+  assign s2_victim_pending = s2_pending_ways[s2_victim_way] | s2_victim_taken;
+  assign s2_victim_dirty = s2_way_valid[s2_victim_way] & (s2_way_dirty[s2_victim_way] | s2_victim_pending);
+
+  // Refuse a would-be miss in a set that holds a dirty way with a bad tag
+  // That way's line address is lost, so any miss there may be an access to it.
+  assign s2_tag_error = s2_lookup & ~s2_hit & s2_poisoned;
 
   // Take the victim out of the ways at the miss, its row stays until the victim read
-  assign s2_miss = s2_lookup & ~s2_hit & ~s2_parity_error;
-  assign s2_victim_dirty = s2_way_valid[s2_victim_way] & s2_way_dirty[s2_victim_way];
-  assign s2_miss_accept = s2_miss & ~s2_line_busy & s2_victim_found & ~s2_victim_taken;
+  assign s2_miss = s2_lookup & ~s2_hit & ~s2_poisoned;
+  assign s2_miss_accept = s2_miss & ~s2_line_busy & s2_victim_found;
+
+  // Hold the victim read while a write of its line waits for its write-back
+  assign s2_victim_read = (s2_action == ACTION_VICTIM) & ~s2_pending_ways[s2_way];
 
   assign data_addr = s2_lookup ? {s2_set, s2_hit_way} : {s2_set, s2_way};
 
@@ -525,7 +544,7 @@ module bank_control #(
     if (!rst_n) begin
       hit_valid <= 1'b0;
     end else begin
-      hit_valid <= s2_lookup & ~s2_write & s2_hit & ~s2_parity_error;
+      hit_valid <= s2_lookup & ~s2_write & s2_hit;
     end
   end
 
@@ -537,9 +556,9 @@ module bank_control #(
   always_comb begin
     s2_valid_next = s2_way_valid;
     s2_dirty_next = s2_way_dirty;
+    // Drop clean ways with a bad tag, memory holds their data
     if (s2_lookup) begin
-      s2_valid_next = s2_way_valid & ~s2_parity_vector;
-      s2_dirty_next = s2_way_dirty & ~s2_parity_vector;
+      s2_valid_next = s2_way_valid & ~(s2_parity_vector & ~s2_way_dirty);
     end
     if (s2_action == ACTION_WRITE_BACK) begin
       s2_dirty_next[s2_way] = 1'b1;
@@ -617,8 +636,8 @@ module bank_control #(
     s3_rtag <= s2_rtag;
     s3_hit <= s2_hit;
     s3_hit_way <= s2_hit_way;
-    s3_parity_error <= s2_parity_error;
-    s3_victim_load <= (s2_action == ACTION_VICTIM);
+    s3_tag_error <= s2_tag_error;
+    s3_victim_load <= s2_victim_read;
     s3_vb <= s2_vb;
     s3_fill <= s2_fill;
     s3_refill_word <= fill_read_data[64 * s2_word +: 64];
@@ -632,17 +651,20 @@ module bank_control #(
   logic [63:0] forward_check;
   logic        s3_bypass_check;
   logic        s3_bypass_row;
+  logic        victim_load_error;
 
   assign s3_lookup = (s3_action == ACTION_LOOKUP);
-  assign s3_write_hit = s3_lookup & s3_write & s3_hit & ~s3_parity_error;
+  assign s3_write_hit = s3_lookup & s3_write & s3_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_action <= ACTION_NONE;
       s4_merge <= 1'b0;
+      s4_victim_load <= 1'b0;
     end else begin
       s4_action <= s3_action;
       s4_merge <= s3_write_hit;
+      s4_victim_load <= s3_victim_load;
     end
   end
 
@@ -660,7 +682,9 @@ module bank_control #(
     s4_wstrb <= s3_wstrb;
     s4_rtag <= s3_rtag;
     s4_hit <= s3_hit;
-    s4_parity_error <= s3_parity_error;
+    s4_tag_error <= s3_tag_error;
+    s4_victim_error <= victim_load_error;
+    s4_vb <= s3_vb;
     s4_fill <= s3_fill;
     s4_bypass_row <= s3_bypass_row;
     s4_bypass_check <= s3_bypass_check;
@@ -784,7 +808,7 @@ module bank_control #(
     s4_data = 64'd0;
     case (s4_action)
       ACTION_LOOKUP: begin
-        if (s4_parity_error) begin
+        if (s4_tag_error) begin
           s4_answer = 1'b1;
           s4_error = 1'b1;
         end else if (s4_hit && !s4_write) begin
@@ -869,7 +893,8 @@ module bank_control #(
     end else begin
       for (int r = 0; r < 8; r++) begin
         miss_offer[r] <= ready & ~abort & (request_state[r] == STATE_MISS) & fill_free_found & victim_free_found;
-        wb_offer[r] <= 1'b0;
+        // Offer a line that passed its check already in the cycle it is held
+        wb_offer[r] <= s4_victim_load & ~s4_victim_error & (s4_owner == 3'(r));
         for (int v = 0; v < FILL_LINES; v++) begin
           if ((victim_state[v] == VICTIM_HELD) && (victim_owner[v] == 3'(r))) begin
             wb_offer[r] <= 1'b1;
@@ -905,6 +930,7 @@ module bank_control #(
     .load_entry (s3_vb),
     .load_data  ({data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]}),
     .load_check (check_rdata),
+    .load_error (victim_load_error),
     .read_entry (flit_vb),
     .read_beat  (flit_beat),
     .read_data  (flit_beat_data)
@@ -1010,12 +1036,21 @@ module bank_control #(
           end
         end
       end
-      if (s2_action == ACTION_VICTIM) begin
-        victim_state[s2_vb] <= VICTIM_HELD;
+      if (s2_victim_read) begin
         victim_owner[s2_vb] <= s2_owner;
         victim_tag[s2_vb] <= s2_evict_tag;
         victim_set[s2_vb] <= s2_set;
         victim_bank[s2_vb] <= s2_bank;
+      end
+
+      // Hold the line for its writeback only once every word has passed the check
+      // A double error cancels the eviction and drops the refill, so the line
+      // stays in its way and is never sent to memory with a bad word.
+      if (s4_victim_load) begin
+        victim_state[s4_vb] <= s4_victim_error ? VICTIM_FREE : VICTIM_HELD;
+        if (s4_victim_error) begin
+          fill_busy[s4_fill] <= 1'b0;
+        end
       end
       if (s4_action == ACTION_REFILL) begin
         fill_busy[s4_fill] <= 1'b0;
@@ -1052,6 +1087,11 @@ module bank_control #(
       end
       if (s3_write_hit) begin
         request_state[s3_owner] <= STATE_WRITE_BACK;
+      end
+
+      // Answer a cancelled eviction in the next usable slot
+      if (s4_victim_load && s4_victim_error) begin
+        request_state[s4_owner] <= STATE_ERROR;
       end
 
       // Answered in this slot
@@ -1107,8 +1147,8 @@ module bank_control #(
       request_victim_tag[s2_owner] <= s2_victim_tag;
       request_evicted[s2_owner] <= 1'b0;
     end
-    if (s2_action == ACTION_VICTIM) begin
-      request_evicted[s2_owner] <= 1'b1;
+    if (s4_victim_load && !s4_victim_error) begin
+      request_evicted[s4_owner] <= 1'b1;
     end
     if (s3_write_hit) begin
       request_way[s3_owner] <= s3_hit_way;

@@ -10,6 +10,7 @@ module bank_victim_buffer #(
   input  logic [1:0]   load_entry,
   input  logic [511:0] load_data,
   input  logic [63:0]  load_check,
+  output logic         load_error,
 
   // Corrected data beat for a W flit
   input  logic [1:0]   read_entry,
@@ -23,7 +24,23 @@ module bank_victim_buffer #(
   logic [15:0]  beat_check;
   logic         unused_single [2];
   logic         unused_double [2];
+  logic [63:0]  unused_load_corrected [8];
+  logic         unused_load_single [8];
+  logic [7:0]   word_error;
   logic         line_clock [FILL_LINES];
+
+  // Check every word of the loaded line
+  for (genvar w = 0; w < 8; w++) begin : g_check
+    bank_secded_decode u_check (
+      .data         (load_data[64 * w +: 64]),
+      .check        (load_check[8 * w +: 8]),
+      .corrected    (unused_load_corrected[w]),
+      .single_error (unused_load_single[w]),
+      .double_error (word_error[w])
+    );
+  end
+
+  assign load_error = |word_error;
 
   for (genvar v = 0; v < FILL_LINES; v++) begin : g_line
     clock_gate u_gate (
@@ -56,7 +73,7 @@ module bank_victim_buffer #(
     end
   end
 
-  // Correct single errors on the way out. A double error goes to memory as stored.
+  // Correct single errors on the way out
   for (genvar h = 0; h < 2; h++) begin : g_decode
     bank_secded_decode u_decode (
       .data         (beat_data[64 * h +: 64]),
