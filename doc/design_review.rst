@@ -2,19 +2,19 @@
 Ordesa-LLC review
 =================
 
-The plan was reviewed against the requirements alone before design work
-began, in three parts: ordinary operation (OP), limits, errors and mode
-changes (LM), and budgets (BU). Every finding below was shown with a failing
-case and has been fixed in the plan and doc/interface.rst, or is kept with
-its reason. The rows SP and MC come from specifying the interface and
+The plan was reviewed against the requirements alone before design work began,
+in three parts: ordinary operation (OP), limits, errors and mode changes (LM),
+and budgets (BU). Every finding below was shown with a failing case and has
+been fixed in the plan and the interface specification, or is kept with its
+reason. The rows SP and MC come from specifying the interface and
 model-checking the bank protocol, after the first review, and changed the
 architecture in the same way. The rows RV come from a second review of the
 plan against the requirements, made after RTL freeze; each was turned into a
 bench case and run on the design as it stood, and the RTL was changed only
 where the case failed. Testbench runs are named by their plusargs
-(``+test=NAME``), bench cases by their file in tests/cases (written as
-descriptions, not yet run by the testbench), and the Murphi models
-bank_messages and bank_pipeline run with ``make model``.
+(``+test=NAME``), bench cases by their file in tests/cases (each run as a
+directed phase of a bench run), and the Murphi models bank_messages and
+bank_pipeline run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +160,8 @@ bank_messages and bank_pipeline run with ``make model``.
      - medium
      - FILL_LINES set to reach a cell count looked like logic sized to a
        number.
-     - Not changed. The requirements name FILL_LINES (1 to 4) as the
-       parameter set from trial synthesis, and doc/interface.rst derives the
+     - Not changed. The requirements name FILL_LINES (1 to 4) as the parameter
+       set from trial synthesis, and the interface specification derives the
        miss bound from the value chosen.
      - The first synthesis, with the cell counts recorded.
    * - SP-1

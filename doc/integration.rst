@@ -3,12 +3,12 @@ Ordesa-LLC integration notes
 =============================
 
 Ordesa-LLC is delivered as one hardened block, ordesa_llc, an L-shaped
-macro of 374.706 x 527.850 um whose southeast quarter (x above 186.678 um,
+macro of 381.186 x 527.850 um whose southeast quarter (x above 188.838 um,
 y below 262.710 um) is left free for the DRAM controller. It contains four
-hardened llc_bank partitions of 117.504 x 177.930 um and 48 SRAMs, and is
+hardened llc_bank partitions of 119.664 x 177.930 um and 48 SRAMs, and is
 routed on M1 to M7. These notes give what you need to place it in the
-chip. The port behaviour is specified in doc/interface.rst, and the
-floorplan and budgets in doc/plan.rst.
+chip. The port behaviour is given in the Ordesa-LLC interface specification,
+and the floorplan and budgets in the Ordesa-LLC plan.
 
 Clocks
 ======
@@ -251,4 +251,4 @@ What is an estimate
 The SRAMs in this kit have abstract views with typical timing and power
 only. Every figure that rests on them (SRAM paths, power, IR drop) is an
 estimate, and sign-off carries a 10% derate on the SRAMs for timing. The
-cell counts in doc/plan.rst come from synthesis.
+cell counts in the plan (section Levels) come from synthesis.

@@ -12,7 +12,7 @@ memory request scheduler that holds each requester to a budget of grants per
 period, and cross to the memory clock through two-clock FIFOs.
 
 This document gives what you can see at the ports and in the configuration
-registers. The floorplan, clocking and budgets are in the plan (doc/plan.rst),
+registers. The floorplan, clocking and budgets are in the Ordesa-LLC plan,
 and the reference model (model/ordesa_llc.py) follows this document.
 
 In this document, cycle *n* is the core_clk period that starts at rising
@@ -537,10 +537,10 @@ cycles. A grant therefore holds the scheduler for 1 cycle (miss) or 5 cycles
 
 Every budget counter is loaded with BUDGET[r] at the same time, once every
 BUDGET_PERIOD cycles. The first reload comes 256 cycles after the core reset
-ends, and a grant in the reload cycle is charged to the new period. An exhausted budget holds back only its own
-requester's misses. A writeback is never held
-by a budget, because its victim buffer would otherwise block the misses of
-every requester in that bank.
+ends, and a grant in the reload cycle is charged to the new period. An
+exhausted budget holds back only its own requester's misses. A writeback is
+never held by a budget, because its victim buffer would otherwise block the
+misses of every requester in that bank.
 
 The per-bank pointers are needed for the bound below. A bank offers misses
 only while it has a free fill entry and a free victim buffer, so with one

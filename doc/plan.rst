@@ -18,9 +18,9 @@ Applications Supporting Analyzability", section "General MERASA multicore".
 
 This plan is the specification of the implementation: its levels, clocks,
 floorplan and budgets. What you see at the ports and registers, with every
-timing and ordering rule, is in doc/interface.rst. Figures marked as
-estimates rest on SRAM views that are typical only, or on counts made before
-synthesis.
+timing and ordering rule, is in the Ordesa-LLC interface specification.
+Figures marked as estimates rest on SRAM views that are typical only, or on
+counts made before synthesis.
 
 Levels
 ======
@@ -36,21 +36,23 @@ Levels
      - Layers
    * - top
      - ordesa_llc
-     - 17,313
+     - 17,294
      - 8 fakeregfile_64x64, 4 fakeregfile_128x64
      - M1 to M7
    * - bank partition
      - llc_bank, as u_bank0 to u_bank3
-     - 23,912 each
+     - 25,486 each
      - 4 fakeram_256x128, 1 fakeram_256x64, 4 fakeram_32x46
      - M1 to M6
 
-That is 112,961 cells and 48 SRAMs, against about 109,000 planned. The top's
-count is taken with the bank as a black box. The bank is a hardened block, placed
-four times. Its RTL stays in the top's design description, and the top reads
-the LEF, Liberty and GDS of the bank's own run. The sign-off configurations
-are signoff/ordesa_llc.toml and signoff/llc_bank.toml, each including its
-locked limits file. Both levels have the modes func and shift.
+That is 119,238 cells and 48 SRAMs, against about 109,000 planned, of which
+about 6,400 are the victim buffers' word checks added after the second review
+of the plan. The top's count is taken with the bank as a black box. The bank
+is a hardened block, placed four times. Its RTL stays in the top's design
+description, and the top reads the LEF, Liberty and GDS of the bank's own run.
+The sign-off configurations are signoff/ordesa_llc.toml and
+signoff/llc_bank.toml, each including its locked limits file. Both levels have
+the modes func and shift.
 
 Clocks, resets and modes
 ========================
@@ -330,18 +332,20 @@ Bank outline
      - 9
      - 6,592.5
 
-Synthesis of the bank gives 23,912 cells, 8,084 of them flops, and about
-4,100 um2 of cells besides the SRAMs. At 53% starting utilization
+Synthesis of the bank gives 25,486 cells, 8,092 of them flops, and about
+4,350 um2 of cells besides the SRAMs. At 53% starting utilization
 (synthesized cells plus macros over the core area, as the project's own
-script measures it) the core needs about 10,705 / 0.53 = 20,200 um2.
+script measures it) the core needs about 10,946 / 0.53 = 20,650 um2. The
+eight word checks of the victim buffer (see the interface specification,
+section ECC and errors) account for about 1,600 of those cells.
 
 The height is set by two stacked 84 um data macros with a 3.5 um channel
 above and below and two rows (0.54 um) between them, 175.77 um on the
 0.27 um rows, so utilization sets only the width. Abutted, the upper macro's
 lowest pin stood 48 nm from the lower macro's M4 obstruction, inside the
-72 nm that wide metal needs. The core is 115.344 x 175.770 um (53.0%) on the
+72 nm that wide metal needs. The core is 117.504 x 175.770 um (53.0%) on the
 0.054 um site grid, and the die, with a 1.08 um margin on every edge, is
-117.504 x 177.930 um. Placed, the bank is at 56.8%, and 60.1% after the
+119.664 x 177.930 um. Placed, the bank is at 56.8%, and 59.5% after the
 tree and repairs.
 
 Two data macros stand on each of the west and east edges, and the east pair
@@ -355,14 +359,14 @@ pins are M6 straps.
 Top outline
 -----------
 
-The top is an L inside a box of 374.706 x 527.850 um, with the southeast
-quarter (x > 186.678 um, y < 262.710 um) cut away for the DRAM controller.
-Three bank dies, two 10 um channels and a 1.08 um margin on each side set
-the width, 3 x 117.504 + 2 x 10 + 2 x 1.08 = 374.7 um. The west column sets
-the height: the 100 um south strip, u_bank3, a 10 um channel, u_bank0, the
-60 um band and the margins, 527.85 um on the rows. The east column matches it with the
-notch, the 25 um strip under u_bank2, a bank and the band. Places below are
-rounded to 0.1 um.
+The top is an L inside a box of 381.186 x 527.850 um, with the southeast
+quarter (x > 188.838 um, y < 262.710 um) cut away for the DRAM controller.
+Three bank dies, two 10 um channels and a 1.08 um margin on each side set the
+width, 3 x 119.664 + 2 x 10 + 2 x 1.08 = 381.2 um. The west column sets the
+height: the 100 um south strip, u_bank3, a 10 um channel, u_bank0, the 60 um
+band and the margins, 527.85 um on the rows. The east column matches it with
+the notch, the 25 um strip under u_bank2, a bank and the band. Places below
+are rounded to 0.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -377,25 +381,25 @@ rounded to 0.1 um.
        port logic, slot table and arbiter at the centre, both crossbars
    * - upper bank row
      - y 288.9 to 466.8
-     - u_bank0, u_bank1, u_bank2 at x = 1.1, 128.6, 256.1, all R0
+     - u_bank0, u_bank1, u_bank2 at x = 1.1, 130.8, 260.4, all R0
    * - lower bank
-     - x 1.1 to 118.6, y 101.0 to 278.9
+     - x 1.1 to 120.8, y 101.0 to 278.9
      - u_bank3, R0
    * - south strip
-     - x 0 to 186.7, y 0 to 101.0
+     - x 0 to 188.8, y 0 to 101.0
      - both FIFO pairs, AXI manager, the mem_clk domain, and a placement
        region at x 1.1 to 61.1, y 1.1 to 85.0 (under u_bank3's memory pins)
        for the scheduler, its flit merge and the core side of the FIFOs
    * - strip beside the notch
-     - x 128.6 to 186.7, y 101.0 to 288.9
+     - x 130.8 to 188.8, y 101.0 to 288.9
      - u_bank1's and u_bank2's memory sides, going down to the south strip
    * - strip under u_bank2
-     - x 186.7 to 374.7, y 262.7 to 288.9
+     - x 188.8 to 381.2, y 262.7 to 288.9
      - u_bank2's memory side, AW and AR
 
-The box is 197,790 um2, the notch 49,400 um2 and the L 148,390 um2. The four
-bank dies take 83,630 um2, so the top owns 64,760 um2 (44%), because four
-equal partitions do not tile three quadrants. The top's 17,313 cells and 12
+The box is 201,209 um2, the notch 50,532 um2 and the L 150,677 um2. The four
+bank dies take 85,167 um2, so the top owns 65,510 um2 (43%), because four
+equal partitions do not tile three quadrants. The top's 17,300 cells and 12
 macros fill only a small part of that, so the top is sized by its wiring,
 not by its cells.
 
@@ -707,15 +711,15 @@ The longest chain, in a bank, shifts in about 20 us at 100 MHz.
 Verification
 ============
 
-The specification (this plan and doc/interface.rst) and the reference model
-(model/ordesa_llc.py) come before the RTL. The model's self-test runs with
-``python3 model/ordesa_llc.py --self-test``, and ``--bound`` prints the terms
-of the miss bound. Two Murphi models check the protocols before the bank's
-RTL is written: the messages between bank, scheduler and AXI, and the bank
-pipeline cycle by cycle, at two requesters, two lines of one set and the
-smallest fill buffer. Each counterexample becomes a testbench case in
-tests/cases. These cases are written as descriptions with their expected
-outcome, and are not yet run by the testbench.
+The specification (this plan and the interface specification) and the
+reference model (model/ordesa_llc.py) come before the RTL. The model's
+self-test runs with ``python3 model/ordesa_llc.py --self-test``, and
+``--bound`` prints the terms of the miss bound. Two Murphi models check the
+protocols before the bank's RTL is written: the messages between bank,
+scheduler and AXI, and the bank pipeline cycle by cycle, at two requesters,
+two lines of one set and the smallest fill buffer. Each counterexample becomes
+a testbench case in tests/cases, written as a description with its expected
+outcome and run as a directed phase of one of the bench runs.
 
 ``make model`` runs both models outside CI (the checker needs the Debian
 package rumur, and its C is compiled with -O2 -mcx16). Each checker has a
@@ -756,15 +760,16 @@ pipeline model also checks that a pending write keeps its line dirty until it
 is written back, and that with way masks that do not overlap a miss always
 finds a victim at its lookup.
 
-The rules they established are in doc/interface.rst (Cache, Requests that
-meet, Scheduler and budgets, Reset of one domain): the victim invalidated at
-the miss's own lookup, the accesses that wait and repeat their lookup, the
+The rules they established are in the interface specification (Cache, Requests
+that meet, Scheduler and budgets, Reset of one domain): the victim invalidated
+at the miss's own lookup, the accesses that wait and repeat their lookup, the
 4-cycle spacing of a requester's work, the victim with another requester's
 pending write, which is taken as dirty and whose victim read waits for that
-write-back, the refill's update of waiting tag copies in the same cycle, the restored dirty victim of a failed miss, the
-scheduler's pause after a grant to a bank, and the memory reset that ends
-only after the banks have answered their granted misses. Each check was seen
-to fail with the rule that it covers taken out of the model.
+write-back, the refill's update of waiting tag copies in the same cycle, the
+restored dirty victim of a failed miss, the scheduler's pause after a grant to
+a bank, and the memory reset that ends only after the banks have answered
+their granted misses. Each check was seen to fail with the rule that it covers
+taken out of the model.
 
 What the models leave out:
 
@@ -788,7 +793,7 @@ What the models leave out:
 * Neither covers ECC, tag parity, byte strobes, configuration changes or
   time bounds. The liveness check says that every access can still finish,
   not how soon. These are covered by the testbench runs and by the miss
-  bound in doc/interface.rst.
+  bound in the interface specification.
 
 The self-checking testbench is written from the specification, and tests the
 bank where it stands. Its runs are workload, random, miss_backpressure,
@@ -817,9 +822,9 @@ corner against 1.111 ns gives these counts:
      - 23,912
      - 912 over
 
-The miss bound in doc/interface.rst uses FILL_LINES = 2. When you change it,
-run ``python3 model/ordesa_llc.py --bound F 0 0`` and carry the new bound
-into doc/interface.rst.
+The miss bound in the interface specification uses FILL_LINES = 2. When you
+change it, run ``python3 model/ordesa_llc.py --bound F 0 0`` and carry the new
+bound into the interface specification (section Miss latency bound).
 
 The bank outline follows from the synthesized area (see `Bank outline`_),
 and the band's and strips' sizes from the first global route (see
@@ -834,8 +839,8 @@ figures rest on the typical-only SRAM views and are estimates.
      - Bank
      - Top
    * - core or die (um)
-     - core 115.344 x 175.770, die 117.504 x 177.930
-     - box 374.706 x 527.850, L-shaped
+     - core 117.504 x 175.770, die 119.664 x 177.930
+     - box 381.186 x 527.850, L-shaped
    * - utilization, start and placed
      - 53.0% and 56.8%
      - not applicable
