@@ -1341,6 +1341,7 @@ module ordesa_llc_tb;
     pending_write_every_way();
     case_miss_during_writeback();
     two_writes_one_quarter();
+    case_check_byte_copies();
   endtask
 
   // Check that two writes were popped in the slots they were timed for
@@ -2009,6 +2010,40 @@ module ordesa_llc_tb;
       expect_reads("shared_way_pairs", b, 1);
     end
     set_way_masks(0);
+  endtask
+
+  // check_byte_copies: every pending-write entry takes the check byte of a
+  // word that the next requester writes in another quarter of the line. The
+  // word held all ones, whose check byte is not that of zero, so an entry
+  // left with the old byte spoils the check row that a read combines.
+  function automatic bit [31:0] copy_line(int entry, int word);
+    return make_addr(19'h01700 + 19'(entry), 14 + word / 4, word % 4, 0);
+  endfunction
+
+  task automatic case_check_byte_copies();
+    progress("case check_byte_copies, every pending-write entry and word");
+    for (int entry = 0; entry < REQUESTERS; entry++)
+      for (int word = 0; word < 8; word++)
+        write(entry, word_of(copy_line(entry, word), word), '1);
+    wait_all_idle();
+
+    for (int entry = 0; entry < REQUESTERS; entry++)
+      for (int word = 0; word < 8; word++) begin
+        bit [31:0] a;
+        longint    t;
+        a = copy_line(entry, word);
+        t = next_slot(entry, word % 4, cycle + 12);
+        timed_write(entry, word_of(a, word ^ 4), {32'h0C0C_0000, 8'(entry), 8'(word), 16'h0004}, 8'hFF, t);
+        timed_write((entry + 1) % REQUESTERS, word_of(a, word), 64'd0, 8'hFF, t + 1);
+        timed_read((entry + 4) % REQUESTERS, word_of(a, word), t + 4);
+        check_timed_pops("check_byte_copies");
+      end
+
+    // Read the words again from the array, after both write-backs
+    for (int entry = 0; entry < REQUESTERS; entry++)
+      for (int word = 0; word < 8; word++)
+        read((entry + 4) % REQUESTERS, word_of(copy_line(entry, word), word));
+    wait_all_idle();
   endtask
 
   // miss_during_writeback: no AR for a line until its writeback's B
@@ -2806,54 +2841,74 @@ module ordesa_llc_tb;
 
   // tag_parity_error, dirty way: the line's address is lost, so the way is
   // kept and never hits, and every lookup in the set that hits no other way
-  // fails without changing anything
+  // fails without changing anything. Every way takes a bad tag, each in a set
+  // of its own beside a good dirty line in the next way.
+  function automatic bit [31:0] dirty_parity_line(int way, int line);
+    return make_addr(19'h00A60 + 19'(4 * way + line), 26 + way / 4, way % 4, 0);
+  endfunction
+
   task automatic case_tag_parity_dirty_way();
-    bit [31:0] good;
-    bit [31:0] lost;
-    bit [31:0] fresh;
-    progress("case tag_parity_error, dirty way");
-    good = make_addr(19'h00A50, 25, 1, 0);
-    lost = make_addr(19'h00A51, 25, 1, 0);
-    fresh = make_addr(19'h00A52, 25, 1, 0);
+    bit [31:0] good [REQUESTERS];
+    bit [31:0] lost [REQUESTERS];
+    bit [31:0] fresh [REQUESTERS];
+    int        keeper;
+    progress("case tag_parity_error, dirty way, in every way");
+    for (int way = 0; way < REQUESTERS; way++) begin
+      good[way] = dirty_parity_line(way, 0);
+      lost[way] = dirty_parity_line(way, 1);
+      fresh[way] = dirty_parity_line(way, 2);
+    end
 
-    // Hold a dirty line with a good tag in way 6
-    write(6, word_of(good, 1), 64'h6666_0000_0A50_0001);
-    wait_idle(6);
+    // Hold a dirty line with a good tag in the way after each lost one
+    for (int way = 0; way < REQUESTERS; way++)
+      write((way + 1) % REQUESTERS, word_of(good[way], 1), {32'h6666_0000, 8'(way), 24'h0A_6001});
+    wait_all_idle();
 
-    // Refill way 5 with a bad tag parity bit and make it dirty
-    configure(16'h0300, 64'h24);
+    // Refill every way with a bad tag parity bit and make it dirty, in all banks
+    configure(16'h0300, 64'hF4);
     wait_idle(0);
-    write(5, lost, 64'h5555_0000_0A51_0000);
-    wait_idle(5);
+    for (int way = 0; way < REQUESTERS; way++)
+      write(way, lost[way], {32'h5555_0000, 8'(way), 24'h0A_6100});
+    wait_all_idle();
     wait_cycles(40);
     configure(16'h0300, 64'h0);
     wait_idle(0);
 
     // Look up lines that hit no other way, which fail
-    read(5, lost, 0, EXPECT_ERROR);
-    write(5, word_of(lost, 1), 64'h5555_0000_0A51_0001, 8'hFF, 0, EXPECT_ERROR);
-    read(3, fresh, 0, EXPECT_ERROR);
-    read(7, word_of(lost, 3), 0, EXPECT_ERROR);
+    for (int way = 0; way < REQUESTERS; way++) begin
+      read(way, lost[way], 0, EXPECT_ERROR);
+      write(way, word_of(lost[way], 1), {32'h5555_0000, 8'(way), 24'h0A_6101}, 8'hFF, 0, EXPECT_ERROR);
+      read((way + 6) % REQUESTERS, fresh[way], 0, EXPECT_ERROR);
+      read((way + 2) % REQUESTERS, word_of(lost[way], 3), 0, EXPECT_ERROR);
+    end
     wait_all_idle();
 
-    // Hit the other way, which goes on normally
-    read(6, word_of(good, 1));
-    read(2, good);
-    write(6, word_of(good, 2), 64'h6666_0000_0A50_0002);
-    read(6, word_of(good, 2));
+    // Hit the good way, which goes on normally
+    for (int way = 0; way < REQUESTERS; way++) begin
+      keeper = (way + 1) % REQUESTERS;
+      read(keeper, word_of(good[way], 1));
+      read((way + 5) % REQUESTERS, good[way]);
+      write(keeper, word_of(good[way], 2), {32'h6666_0000, 8'(way), 24'h0A_6002});
+      read(keeper, word_of(good[way], 2));
+    end
     wait_all_idle();
 
-    // Check that nothing was fetched or written back for the set
-    read(3, fresh, 0, EXPECT_ERROR);
+    // Check that nothing was fetched or written back for the sets
+    for (int way = 0; way < REQUESTERS; way++)
+      read((way + 6) % REQUESTERS, fresh[way], 0, EXPECT_ERROR);
     wait_all_idle();
     wait_cycles(300);
-    expect_reads("tag_parity_error", good, 1);
-    expect_reads("tag_parity_error", lost, 1);
-    expect_reads("tag_parity_error", fresh, 0);
-    if (writes_of(lost) != 0)
-      fail($sformatf("tag_parity_error: the dirty line with a bad tag parity bit was written back %0d times", writes_of(lost)));
-    if (writes_of(good) != 0)
-      fail("tag_parity_error: the good dirty line in the set was written back though nothing evicted it");
+    for (int way = 0; way < REQUESTERS; way++) begin
+      expect_reads("tag_parity_error", good[way], 1);
+      expect_reads("tag_parity_error", lost[way], 1);
+      expect_reads("tag_parity_error", fresh[way], 0);
+      if (writes_of(lost[way]) != 0)
+        fail($sformatf("tag_parity_error: the dirty line with a bad tag parity bit in way %0d was written back %0d times",
+                       way, writes_of(lost[way])));
+      if (writes_of(good[way]) != 0)
+        fail($sformatf("tag_parity_error: the good dirty line in way %0d was written back though nothing evicted it",
+                       (way + 1) % REQUESTERS));
+    end
   endtask
 
   // victim_double_error: a dirty line takes a double error in word 2, which
