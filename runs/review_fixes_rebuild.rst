@@ -1,0 +1,91 @@
+Rebuild after the review fixes
+==============================
+
+The second review of the plan (design review rows RV-1 to RV-6) changed the
+bank's RTL after freeze: the victim buffer checks all eight words of a victim
+as it loads them, a dirty way with a bad tag parity bit is kept and answered
+with rsp_error, and a way with a pending write can be a victim. Both levels
+were rebuilt from synthesis to GDS and their hand-off views at commit
+6a5de55 (RTL) and cf7823d (feed points), with ``make final-llc_bank
+views-llc_bank final-ordesa_llc views-ordesa_llc``, against 1.111 ns. The
+bank took about 6 minutes and the top about 12. The top's RTL did not change.
+
+What moved
+----------
+
+The eight word checks add 1,583 cells to the bank (25,486 synthesized, from
+23,903). The floorplan sizes the bank's width from the synthesized area at
+53% starting utilization, so the bank's core grew from 115.344 to
+117.504 um wide, at the same height. The top's floorplan follows the bank's
+LEF: its box is now 381.186 x 527.850 um (from 374.706), with the notch from
+x 188.838 um, and the channels stay at 9.9 to 10.0 um. The top's M7 straps
+now cross the banks' M6 pins at other points, so the supply feed points were
+written again (``make power-sources-current`` passes).
+
+The new paths start at the data macros' read data in the cycle after the
+victim read and end at the register that holds the eight words' verdict. One
+of them is now the bank's worst path, at +22.6 ps: 240 ps from the macro's
+clock to rd_out[112], then the syndrome's XOR tree (two full-adder cells of
+115 ps each) and the OR of the eight words' double-error flags, 931 ps of
+logic in all. The bank's final slack fell from +38.9 ps to +22.6 ps. The next
+path, into the request state, has +46.9 ps.
+
+Results
+-------
+
+Slack in ps against 1.111 ns (TNS 0 unless given). Routed figures are after
+extraction; hold at the fast corner.
+
+=======================  ================  =================  ===============
+Stage                    Bank setup, slow  Top setup, slow    Hold, fast
+                                                              (bank / top)
+=======================  ================  =================  ===============
+Placed                   +54.8             -170.0 / -482.8    not read
+Tree repaired            +37.9             +4.6               +15.0 / +13.5
+Global route repaired    +18.9             +39.1              +15.0 / +15.0
+Final, extracted         +22.6             +37.8              +14.1 / +15.2
+=======================  ================  =================  ===============
+
+=====================================  ===================  ===================
+Figure                                 Bank                 Top
+=====================================  ===================  ===================
+Synthesized cells                      25,486               17,294
+Cells after routing, without taps      33,689               42,500
+and fill
+SLVT share after routing               1.5%                 3.8%
+Router markers                         0                    0
+Global overflow after repair           0 tracks             80 tracks
+Die                                    119.664 x 177.930    L in 381.186 x
+                                       um                   527.850 um
+Utilization                            53.0% synthesized,   63.9% with macros
+                                       59.5% placed
+=====================================  ===================  ===================
+
+The floorplan, pin, layer, SLVT, utilization and scan-chain target checks of
+both levels pass on these layouts (``make targets targets-ordesa_llc``), as do
+the scan shift of all 21 chains, the four-state reset check and flat timing
+in both modes at both corners, at 1.149 ns (runs/flat_timing.txt):
+
+======  ======  ==========  =========
+Mode    Corner  Setup WNS   Hold WNS
+======  ======  ==========  =========
+func    slow    +62.3       +35.2
+func    fast    +327.6      +14.1
+shift   slow    +7,109.7    +35.2
+shift   fast    +7,402.4    +14.1
+======  ======  ==========  =========
+
+Read flat, the banks' registers now sit from 15.6 ps before to 30.0 ps after
+the top's registers' mean clock arrival at the slow corner (u_bank3 and
+u_bank0), against 13.9 ps before to 10.2 ps after in the second full pass.
+The clock stage balances each bank's pin with whole buffers on the bank's
+own view, and the flat offset of u_bank0 was not examined further, because
+flat timing shows no negative slack.
+
+Not checked
+-----------
+
+Neither level of this build has had a whole sign-off run: the top's whole
+run of the layout before these fixes (commit 77284d3) held the machine, and
+only one whole run goes at a time. Its results are in
+top_third_full_pass.rst.
