@@ -205,6 +205,7 @@ module ordesa_llc_tb;
     bit        check_data;
     bit        foreign_word;
     bit        across_mem_reset;
+    bit        in_order;
     bit [63:0] expect_data;
     longint    accepted;
     longint    model_pop;
@@ -223,6 +224,14 @@ module ordesa_llc_tb;
   bit       inflight_live [REQUESTERS][TAGS];
   bit       presenting [REQUESTERS];
   int       live_count [REQUESTERS];
+
+  // Requests matched to their responses by order rather than by tag, for a
+  // port that keeps more than 16 requests open on one bank
+  request_t in_order_open [REQUESTERS][$];
+  int       in_order_tag [REQUESTERS];
+  int       in_order_entries [REQUESTERS];
+  int       most_entries_open [REQUESTERS];
+  int       ready_low_cycles [REQUESTERS];
 
   longint   cycle = 0;
   int       workers = 0;
@@ -618,6 +627,15 @@ module ordesa_llc_tb;
       note_access(requester, request);
     end
 
+    if (request.in_order) begin
+      in_order_open[requester].push_back(request);
+      live_count[requester]++;
+      in_order_entries[requester] += request.write ? 2 : 1;
+      if (in_order_entries[requester] > most_entries_open[requester])
+        most_entries_open[requester] = in_order_entries[requester];
+      return;
+    end
+
     if (line_of(request.addr) == traced_line || requester == traced_requester)
       $display("TRACE %0d accept r%0d tag %0d %s %08h hit %0d miss %0d", at_cycle, requester, request.tag,
                access_kind(request.write), request.addr, request.expected_hit, request.potential_miss);
@@ -682,12 +700,45 @@ module ordesa_llc_tb;
       max_hit_latency = latency;
   endfunction
 
+  // Match a response to the oldest open request of the port, which is on the
+  // same bank, so it must come first
+  function automatic void respond_in_order(int requester, longint at_cycle);
+    request_t  request;
+    bit        error;
+    bit [63:0] data;
+    request = in_order_open[requester].pop_front();
+    error = rsp_error[requester];
+    data = rsp_data[64 * requester +: 64];
+    live_count[requester]--;
+    in_order_entries[requester] -= request.write ? 2 : 1;
+    responses_seen++;
+    responses_of[requester]++;
+
+    if (rsp_tag[4 * requester +: 4] != request.tag)
+      fail($sformatf("requester %0d answered tag %0d in cycle %0d, but the oldest open request is tag %0d (%s %08h, accepted in cycle %0d)",
+                     requester, rsp_tag[4 * requester +: 4], at_cycle, request.tag, access_kind(request.write),
+                     request.addr, request.accepted));
+    if (error)
+      fail($sformatf("unexpected rsp_error on requester %0d tag %0d (%s %08h, accepted in cycle %0d)",
+                     requester, request.tag, access_kind(request.write), request.addr, request.accepted));
+    if (!request.write && data !== request.expect_data)
+      fail($sformatf("requester %0d tag %0d read %08h (accepted in cycle %0d): got %016h, expected %016h",
+                     requester, request.tag, request.addr, request.accepted, data, request.expect_data));
+    if (request.write && data !== 64'd0)
+      fail($sformatf("requester %0d tag %0d: rsp_data %016h, not 0, on a write response", requester, request.tag, data));
+    note_done(requester, request, error);
+  endfunction
+
   function automatic void respond(int requester, longint at_cycle);
     int        tag;
     bit        error;
     bit [63:0] data;
     request_t  request;
     bit [28:0] index;
+    if (in_order_open[requester].size() > 0) begin
+      respond_in_order(requester, at_cycle);
+      return;
+    end
     tag = int'(rsp_tag[4 * requester +: 4]);
     error = rsp_error[requester];
     data = rsp_data[64 * requester +: 64];
@@ -802,6 +853,8 @@ module ordesa_llc_tb;
     for (int r = 0; r < REQUESTERS; r++)
       if (presenting[r] && req_ready[r] === 1'b1)
         accept(r, sampled);
+      else if (presenting[r])
+        ready_low_cycles[r]++;
 
     // Responses count only once reset has acted, since a gate-level run
     // starts from random flop states
@@ -880,6 +933,24 @@ module ordesa_llc_tb;
     request.check_data = !write;
     request.model_pop = -1;
     request.responded = -1;
+    send_queue[requester].push_back(request);
+  endtask
+
+  // Queue a request answered in order, with the port's next tag, whether or
+  // not that tag is still open
+  task automatic push_in_order(int requester, bit write, bit [31:0] addr, bit [63:0] wdata);
+    request_t request;
+    request = '{default: 0};
+    request.write = write;
+    request.addr = {addr[31:3], 3'b000};
+    request.wdata = write ? wdata : 64'd0;
+    request.wstrb = write ? 8'hFF : 8'd0;
+    request.tag = 4'(in_order_tag[requester]);
+    request.check_data = !write;
+    request.in_order = 1;
+    request.model_pop = -1;
+    request.responded = -1;
+    in_order_tag[requester] = (in_order_tag[requester] + 1) % TAGS;
     send_queue[requester].push_back(request);
   endtask
 
@@ -1173,8 +1244,111 @@ module ordesa_llc_tb;
     wait_all_idle();
   endtask
 
-  // Random reads and writes on every port
+  // dirty_lines_every_set: two dirty lines in every set of every bank, in a
+  // pair of ways that changes with the set, so that no row of valid and dirty
+  // bits looks like its neighbours'. Other requesters then read both lines.
+  function automatic int pair_way(int set, int line);
+    return line == 0 ? set % 8 : (set % 8 + 1 + set / 8) % 8;
+  endfunction
+
+  function automatic bit [31:0] pair_line(int set, int bank, int line);
+    return make_addr(19'h00E00 + 19'(pair_way(set, line)), set, bank, 0);
+  endfunction
+
+  task automatic case_dirty_lines_every_set();
+    int fetched_again;
+    progress("case dirty_lines_every_set");
+
+    // Write a word of each line, one miss each, then read it from two other
+    // requesters
+    for (int step = 0; step < 2; step++) begin
+      for (int r = 0; r < REQUESTERS; r++) begin
+        workers++;
+        fork
+          automatic int requester = r;
+          automatic int reading = step;
+          begin
+            for (int set = 0; set < 32; set++)
+              for (int line = 0; line < 2; line++)
+                for (int bank = 0; bank < BANKS; bank++) begin
+                  int way;
+                  way = pair_way(set, line);
+                  if (reading == 0 && way == requester)
+                    write(requester, word_of(pair_line(set, bank, line), way),
+                          {16'h0E0E, 16'(line), 16'(set), 16'(bank)});
+                  if (reading == 1 && (way == (requester + 6) % 8 || way == (requester + 3) % 8))
+                    read(requester, word_of(pair_line(set, bank, line), way));
+                end
+            workers--;
+          end
+        join_none
+      end
+      wait (workers == 0);
+      wait_all_idle();
+    end
+
+    // Report outside the loop, so that the message is built once
+    fetched_again = -1;
+    for (int index = 0; index < 64 * BANKS; index++)
+      if (reads_of(pair_line(index / 8, index / 2 % BANKS, index % 2)) != 1)
+        fetched_again = index;
+    if (fetched_again >= 0)
+      fail($sformatf("dirty_lines_every_set: line %08h (set %0d, bank %0d) was fetched %0d times, not once",
+                     pair_line(fetched_again / 8, fetched_again / 2 % BANKS, fetched_again % 2),
+                     fetched_again / 8, fetched_again / 2 % BANKS,
+                     reads_of(pair_line(fetched_again / 8, fetched_again / 2 % BANKS, fetched_again % 2))));
+  endtask
+
+  // queue_full: every requester sends requests to a line of its own without
+  // waiting for the answers, reusing tags, so that its queue fills. Reads
+  // alone come first, then writes alone, then both in turn. The word steps
+  // through seven of the eight, so that a request overwritten by the one 64
+  // entries later shows in the data as well as in the tag order.
+  function automatic bit [31:0] stream_word(int requester, int index);
+    return make_addr(19'h00F00 + 19'(requester), 24 + requester, requester % BANKS, index % 7);
+  endfunction
+
+  task automatic case_queue_full();
+    int stream_length [3];
+    int most_open;
+    progress("case queue_full");
+    stream_length = '{96, 64, 64};
+
+    // Bring each requester's line in
+    for (int r = 0; r < REQUESTERS; r++)
+      read(r, stream_word(r, 0));
+    wait_all_idle();
+
+    // Send each phase without waiting for answers, then let it drain
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int r = 0; r < REQUESTERS; r++) begin
+        ready_low_cycles[r] = 0;
+        for (int i = 0; i < stream_length[phase]; i++)
+          push_in_order(r, phase == 1 || (phase == 2 && i % 2 == 0), stream_word(r, i),
+                        {16'h0F0F, 16'(r), 16'(phase), 16'(i)});
+      end
+      wait_all_idle();
+
+      // Reads back to back outrun the pops, so req_ready must fall
+      if (phase == 0)
+        for (int r = 0; r < REQUESTERS; r++)
+          if (ready_low_cycles[r] == 0)
+            fail($sformatf("queue_full: requester %0d had %0d reads on one bank accepted back to back, with req_ready never low",
+                           r, stream_length[phase]));
+    end
+
+    // Report the most entries one port held
+    most_open = 0;
+    for (int r = 0; r < REQUESTERS; r++)
+      if (most_entries_open[r] > most_open)
+        most_open = most_entries_open[r];
+    progress($sformatf("queue_full: at most %0d entries open on one port", most_open));
+  endtask
+
+  // Random reads and writes on every port, after two directed cases
   task automatic test_random();
+    case_dirty_lines_every_set();
+    case_queue_full();
     dram_profile(80, 6, 20, 4, 20, 10, 1);
     for (int r = 0; r < REQUESTERS; r++) begin
       workers++;
@@ -3094,6 +3268,10 @@ module ordesa_llc_tb;
     for (int r = 0; r < REQUESTERS; r++) begin
       presenting[r] = 0;
       live_count[r] = 0;
+      in_order_tag[r] = 0;
+      in_order_entries[r] = 0;
+      most_entries_open[r] = 0;
+      ready_low_cycles[r] = 0;
       responses_of[r] = 0;
       mask_union[r] = 8'(1 << r);
       for (int t = 0; t < TAGS; t++) begin
