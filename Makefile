@@ -50,7 +50,7 @@ early: place-llc_bank abstract-llc_bank synth-ordesa_llc
 
 # Floorplan and scan targets of the placed bank, the IR split of the limits,
 # and both checks seen to fail
-targets: place-llc_bank targets-bad-input ir-split-bad-input
+targets: place-llc_bank targets-bad-input ir-split-bad-input nested-markers-bad-input
 	python3 scripts/check_targets.py bank --platform $(PLATFORM_DIR) --def $(BANK_RESULTS)/place.def \
 	  --flow-script flow/llc_bank/place.tcl --netlist $(BANK_NETLIST) --chains
 	$(IR_SPLIT)
@@ -73,6 +73,25 @@ ir-split-bad-input:
 	$(IR_SPLIT) --bank-report $(IR_CASES)/report_vdd_only.json --top-report $(IR_CASES)/report_vdd_only.json; test $$? -eq 2
 	@echo "Every bad input failed as expected"
 
+# DRC markers of the top that lie inside the banks' memory macros, whose
+# pins the top's deck does not draw, and the check seen to fail
+NESTED_MARKERS = python3 scripts/check_nested_markers.py --lef-dir $(PLATFORM_DIR)/lef
+NESTED_CASES := tests/cases/nested_markers
+.PHONY: nested-markers nested-markers-bad-input
+nested-markers:
+	$(NESTED_MARKERS) --violations build/signoff/ordesa_llc/drc/violations.txt \
+	  --top-def $(TOP_RESULTS)/final.def --bank-def $(BANK_RESULTS)/final.def
+
+nested-markers-bad-input:
+	@echo "Checking markers inside and outside a bank's memory macro, and a garbled list"
+	$(NESTED_MARKERS) --violations $(NESTED_CASES)/violations_inside.txt \
+	  --top-def $(NESTED_CASES)/top.def --bank-def $(NESTED_CASES)/bank.def
+	$(NESTED_MARKERS) --violations $(NESTED_CASES)/violations_outside.txt \
+	  --top-def $(NESTED_CASES)/top.def --bank-def $(NESTED_CASES)/bank.def; test $$? -eq 1
+	$(NESTED_MARKERS) --violations $(NESTED_CASES)/violations_garbled.txt \
+	  --top-def $(NESTED_CASES)/top.def --bank-def $(NESTED_CASES)/bank.def; test $$? -eq 2
+	@echo "Every bad input failed as expected"
+
 # Rebuild every level to GDS and sign it off
 # This runs outside CI, from a clean checkout, and takes about two hours on
 # 8 cores. Each step runs even when one before it failed, and the summary
@@ -80,7 +99,7 @@ ir-split-bad-input:
 # sign-off writes build/signoff/NAME.
 SIGNOFF_STEPS := power-sources-current signoff-llc_bank signoff-ordesa_llc scan-shift-llc_bank \
   scan-shift-ordesa_llc scan-shift-bad xcheck xcheck-bad flat-timing flat-timing-bad-input targets \
-  targets-ordesa_llc ir-split
+  targets-ordesa_llc ir-split nested-markers
 .PHONY: signoff signoff-llc_bank signoff-ordesa_llc power-sources-current views
 
 signoff: views
