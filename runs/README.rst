@@ -124,3 +124,34 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
      - 117
      - 0
      - 374.71 x 527.85
+   * - top third pass, slew margin and repeated crossings
+       (top_third_full_pass.rst)
+     - 77284d3, sign-off 3e85838
+     - ordesa_llc
+     - GDS and whole sign-off, FAIL (drc, levels)
+     - +63.0
+     - 0
+     - +14.6
+     - 70
+     - 0
+     - 374.71 x 527.85
+   * - bank after the review fixes (review_fixes_rebuild.rst)
+     - cf7823d, sign-off 2d98101
+     - llc_bank
+     - GDS and whole sign-off, PASS
+     - +22.6
+     - 0
+     - +14.1
+     - 13
+     - 0
+     - 119.66 x 177.93
+   * - top after the review fixes (review_fixes_rebuild.rst)
+     - cf7823d, sign-off a5db708
+     - ordesa_llc
+     - GDS and whole sign-off, OPEN (drc)
+     - +37.8
+     - 0
+     - +15.2
+     - 80
+     - 0
+     - 381.19 x 527.85

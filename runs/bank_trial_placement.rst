@@ -39,13 +39,13 @@ Timing
 
 Setup was met before repair (WNS +52.8 ps) and after it:
 
-=============================  ===========  ===========
-Figure                         Before       After
-=============================  ===========  ===========
-Setup WNS (ps)                 +52.8        +50.2
-Setup TNS (ps)                 0            0
-Hold WNS, ideal clock (ps)     not reported -9.3
-=============================  ===========  ===========
+=============================  ============  ===========
+Figure                         Before        After
+=============================  ============  ===========
+Setup WNS (ps)                 +52.8         +50.2
+Setup TNS (ps)                 0             0
+Hold WNS, ideal clock (ps)     not reported  -9.3
+=============================  ============  ===========
 
 The worst paths, from build/flow/llc_bank/place_timing.rpt::
 

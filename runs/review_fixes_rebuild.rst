@@ -54,7 +54,7 @@ Cells after routing, without taps      33,689               42,500
 and fill
 SLVT share after routing               1.5%                 3.8%
 Router markers                         0                    0
-Global overflow after repair           0 tracks             80 tracks
+Global overflow after repair           13 tracks            80 tracks
 Die                                    119.664 x 177.930    L in 381.186 x
                                        um                   527.850 um
 Utilization                            53.0% synthesized,   63.9% with macros
@@ -82,10 +82,30 @@ The clock stage balances each bank's pin with whole buffers on the bank's
 own view, and the flat offset of u_bank0 was not examined further, because
 flat timing shows no negative slack.
 
-Not checked
------------
+Sign-off
+--------
 
-Neither level of this build has had a whole sign-off run: the top's whole
-run of the layout before these fixes (commit 77284d3) held the machine, and
-only one whole run goes at a time. Its results are in
-top_third_full_pass.rst.
+The bank's whole run at commit 2d98101 (``signoff run signoff/llc_bank.toml
+-j 8 --record``, 29 minutes) ended in SIGNOFF PASS with 28 checks passed
+(runs/signoff_llc_bank.txt). At 1.149 ns it met setup by +66.8 ps, on the
+victim check from a data macro's rd_out[72], and hold by +10.9 ps. Static IR
+drop was 0.65% on VDD and 0.51% on VSS against 1%, power 51.0 mW on the
+workload, mutants 29 of 30 and 18 of 20 in control logic, and coverage 100%
+of lines and branches. The four planted faults were caught.
+
+The top's whole run at commit a5db708 (``signoff run
+signoff/ordesa_llc.toml -j 10 --record``, 1 hour 52 minutes) ended in
+SIGNOFF OPEN with 28 checks passed (runs/signoff_ordesa_llc.txt). Slack was
+met in both modes at every corner: setup +71.7 ps (func, slow, req_addr[232]
+into port 7's queue) and hold +15.0 ps (fast). Electrical passed with the
+worst slew at 308.4 ps, and LVS, equivalence, crossings, mutants (28 of 30
+and 19 of 20), the grid, routing, levels (on the bank's run above), power
+(284.8 mW with each bank at its own 51.0 mW) and static IR drop (1.32% on
+VDD and 1.41% on VSS against 2%; 1.96% and 1.93% with the bank's, against
+3%) passed. drc stays open on 5,215 M4.W.3 and 36 M4.S.2 markers, every one
+inside a bank's memory macro (``make nested-markers`` passes, 5,251 of
+5,251), as in the third full pass (top_third_full_pass.rst); both rules
+stand in signoff/pending.
+
+The deck ran on 414 of the top's 2,067 windows and on the bank's own share
+of its windows, as the command draws them.

@@ -1,17 +1,34 @@
 name,figure,value
 llc_bank,bench_accesses_per_kcycle,4000
 llc_bank,bench_hit_latency,8
-llc_bank,bench_miss_bound,10742
-llc_bank,bench_miss_latency,440
-llc_bank,cell_area_um2,5535.72
-llc_bank,core_area_um2,20274
-llc_bank,die_area_um2,20907.5
+llc_bank,bench_miss_bound,10213
+llc_bank,bench_miss_latency,544
+llc_bank,cell_area_um2,5693.61
+llc_bank,core_area_um2,20653.7
+llc_bank,die_area_um2,21291.8
 llc_bank,excepted_endpoints,0
 llc_bank,exceptions,2
-llc_bank,hold_slack_ns,0.012854
+llc_bank,hold_slack_ns,0.010861
 llc_bank,period_ns,1.149
-llc_bank,power_mw,50.8503
-llc_bank,setup_slack_ns,0.087686
-llc_bank,synth_cells,23903
-llc_bank,timed_endpoints,34680
-llc_bank,wire_length_um,347837
+llc_bank,power_mw,51.0393
+llc_bank,setup_slack_ns,0.066769
+llc_bank,synth_cells,25477
+llc_bank,timed_endpoints,34712
+llc_bank,wire_length_um,356828
+ordesa_llc,bench_accesses_per_kcycle,4000
+ordesa_llc,bench_hit_latency,8
+ordesa_llc,bench_miss_bound,10213
+ordesa_llc,bench_miss_latency,544
+ordesa_llc,cell_area_um2,5249.08
+ordesa_llc,core_area_um2,199250
+ordesa_llc,die_area_um2,201209
+ordesa_llc,excepted_endpoints,584
+ordesa_llc,exceptions,10
+ordesa_llc,hold_slack_ns,0.014979
+ordesa_llc,max_delays_ns,12.399
+ordesa_llc,period_ns,1.149
+ordesa_llc,power_mw,284.835
+ordesa_llc,setup_slack_ns,0.071686
+ordesa_llc,synth_cells,17278
+ordesa_llc,timed_endpoints,25732
+ordesa_llc,wire_length_um,804449

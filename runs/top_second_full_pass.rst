@@ -163,7 +163,7 @@ constraint checks passed. Two checks failed:
 Its routing, DRC (207 of 403 windows done after 100 minutes), IR drop and
 levels checks had not ended when this record was written, so they are not
 reported, and the run wrote no row to runs/signoff.csv. The
-lines it gave are in runs/signoff_ordesa_llc.txt.
+lines it gave are in runs/signoff_ordesa_llc_a76d783.txt.
 
 Not checked
 -----------

@@ -72,8 +72,8 @@ on VSS, against 2%) passed.
   whole run was not repeated before the top's. The bank of the current RTL
   is run whole before the top.
 
-The report's lines are in runs/signoff_ordesa_llc.txt, and its figures in
-runs/signoff.csv.
+The report's lines and figures are in runs/signoff_ordesa_llc_3e85838.txt.
+The whole run of the current layouts is in review_fixes_rebuild.rst.
 
 Not checked
 -----------
