@@ -34,3 +34,8 @@ output_pct = [0, 20]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram_32x46 = 0.8
+
+# outline at RTL freeze: 53% starting utilization, die 119.664 x 177.930 um
+[[goal]]
+figure = "die_area_um2"
+max = 21300

@@ -62,3 +62,8 @@ max = 10
 [[goal]]
 figure = "bench_accesses_per_kcycle"
 min = 3900
+
+# outline at RTL freeze: the L's bounding box, 381.186 x 527.850 um
+[[goal]]
+figure = "die_area_um2"
+max = 201300
