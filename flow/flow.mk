@@ -75,7 +75,8 @@ $(BANK_RESULTS)/place.odb: $(BANK_RESULTS)/pdn.odb flow/llc_bank/place.tcl
 # Abstract of the placed bank for the top: LEF and a timing view per corner
 # The top places and times on these until the routed bank's views replace
 # them. Each corner's view is written in a session of its own.
-BANK_VIEWS := $(BANK_RESULTS)/llc_bank.lef $(foreach corner,slow typical fast,$(BANK_RESULTS)/llc_bank_$(corner).lib)
+BANK_VIEWS := $(BANK_RESULTS)/llc_bank.lef $(foreach corner,slow typical fast,$(BANK_RESULTS)/llc_bank_$(corner).lib \
+  $(BANK_RESULTS)/llc_bank_$(corner).latency)
 
 abstract-llc_bank: $(BANK_VIEWS)
 
@@ -152,11 +153,13 @@ $(BANK_RESULTS)/final.gds: $(BANK_RESULTS)/final.def scripts/add_macro_pins.py
 	python3 scripts/add_macro_pins.py --gds $(BANK_RESULTS)/merged.gds --tech $(BANK_RESULTS)/klayout.lyt \
 	  --lef $(BANK_MACROS:%=$(PLATFORM_DIR)/lef/%.lef) --out $@
 
-# Views of the routed bank for the top: LEF and a timing view per corner
+# Views of the routed bank for the top: LEF, and a timing view and the
+# registers' mean clock latency per corner
 # They stand in a folder of their own, because the placed abstract keeps the
 # same file names for the top's early runs.
 BANK_ROUTED := $(BANK_RESULTS)/routed
-BANK_ROUTED_VIEWS := $(BANK_ROUTED)/llc_bank.lef $(foreach corner,slow typical fast,$(BANK_ROUTED)/llc_bank_$(corner).lib)
+BANK_ROUTED_VIEWS := $(BANK_ROUTED)/llc_bank.lef $(foreach corner,slow typical fast,$(BANK_ROUTED)/llc_bank_$(corner).lib \
+  $(BANK_ROUTED)/llc_bank_$(corner).latency)
 
 views-llc_bank: $(BANK_ROUTED_VIEWS)
 

@@ -88,7 +88,8 @@ endef
 .PHONY: cts-ordesa_llc route-ordesa_llc final-ordesa_llc
 
 TOP_BANK_VIEWS ?= $(patsubst %/,%,$(dir $(BANK_LIB)))
-TOP_BANK_VIEW_FILES = $(TOP_BANK_VIEWS)/llc_bank.lef $(foreach corner,slow typical fast,$(TOP_BANK_VIEWS)/llc_bank_$(corner).lib)
+TOP_BANK_VIEW_FILES = $(TOP_BANK_VIEWS)/llc_bank.lef $(foreach corner,slow typical fast,$(TOP_BANK_VIEWS)/llc_bank_$(corner).lib) \
+  $(TOP_BANK_VIEWS)/llc_bank_slow.latency
 TOP_LATE_ENV = $(TOP_ENV) BANK_VIEWS=$(TOP_BANK_VIEWS) BANK_LEF=$(TOP_BANK_VIEWS)/llc_bank.lef
 TOP_LATE_LIB := $(TOP_FLOW_LIB) flow/ordesa_llc/corners.tcl
 

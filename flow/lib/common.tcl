@@ -80,3 +80,27 @@ proc repair_design_with_scan_enable {args} {
   repair_design {*}$args
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Write the mean clock latency of a clock's registers, macros left out, in ps
+# It is taken with no slew at the clock port, as in the timing views.
+proc write_register_latency {clock file view} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no $clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $late
+  }
+  if {![llength $arrivals]} {
+    error "no register of $clock found"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set channel [open $file w]
+  puts $channel "# Mean $clock latency of the registers in ps, no port slew, written by the view stage"
+  puts $channel [format "%s_registers %d" $clock [llength $arrivals]]
+  puts $channel [format "%s_mean_ps %.1f" $clock $mean]
+  close $channel
+  puts [format "Timing: %s view, %d %s registers, mean clock latency %.1f ps" $view [llength $arrivals] $clock $mean]
+}

@@ -17,6 +17,9 @@ if {$stage eq "place"} {
   estimate_parasitics -placement
 }
 
+# Write the registers' mean clock latency beside the view
+write_register_latency core_clk $::env(FLOW_RESULTS)/llc_bank_$corner_name.latency $corner_name
+
 # Write the timing view and, once, the LEF
 write_timing_model -library_name llc_bank_$corner_name $::env(FLOW_RESULTS)/llc_bank_$corner_name.lib
 if {$corner_name eq "slow"} {

@@ -22,6 +22,12 @@ write_spef $views_dir/llc_bank_$corner_name.spef
 read_spef $views_dir/llc_bank_$corner_name.spef
 puts [format "Timing: %s view, setup WNS %.1f ps, hold WNS %.1f ps" $corner_name [worst_slack -max] [worst_slack -min]]
 
+# Write the registers' mean clock latency beside the view
+# The view's clock tree arcs span the SRAMs' clock pins too, which come
+# about 60 ps after the flops, so the top's tree centres the banks on this
+# figure instead.
+write_register_latency core_clk $views_dir/llc_bank_$corner_name.latency $corner_name
+
 # Write the timing view and, once, the LEF
 write_timing_model -library_name llc_bank_$corner_name $views_dir/llc_bank_$corner_name.lib
 if {$corner_name eq "slow"} {

@@ -134,31 +134,33 @@ estimate_parasitics -placement
 # Delay each bank's clock pin until its registers centre on the top's
 # The tree gives the four bank pins about one arrival, which left the banks'
 # registers up to 170 ps before the top's. Each step puts one more buffer in
-# front of a bank's pin and measures again at the slow corner, and stops
-# within half a buffer's delay.
+# front of a bank's pin, legalizes it and measures again at the slow corner,
+# until the bank's registers come at or after the top's mean. The channel at
+# u_bank0's pin is full, and there the legalizer moved the chain 30 um away,
+# which a measurement before legalizing missed by 25 ps.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set bank_middle [bank_latency_middle $::env(BANK_VIEWS)/llc_bank_slow.lib]
 set top_mean [report_register_latency core_clk slow]
 set bank_delay_buffers {}
 foreach bank [instances_of llc_bank] {
   set name [$bank getName]
   set box [[$bank findITerm core_clk] getBBox]
   set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-  set added 0
-  while {1} {
-    set early [expr {$top_mean - [clock_arrival core_clk $name/core_clk slow] - $bank_middle}]
-    if {$early < 12.0 || $added == 12} break
-    lappend bank_delay_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name/core_clk] \
+  set chain {}
+  while {[set offset [bank_offset $name $top_mean]] < 0.0 && [llength $chain] < 12} {
+    lappend chain [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name/core_clk] \
       -location $location -buffer_name bank_clock_delay -net_name bank_clock_delay_net]
-    incr added
+    detailed_placement
     estimate_parasitics -placement
   }
-  puts [format "Clock: %s registers centred %+.1f ps from the top's mean, behind %d delay buffers" $name [expr {-$early}] $added]
+
+  # Trim the chain by the flavours of its buffers
+  # One buffer is 25 to 35 ps, so the bank stops up to that much late.
+  trim_bank_delay $name $top_mean
+  lappend bank_delay_buffers {*}$chain
 }
-detailed_placement
 if {[llength $bank_delay_buffers]} {
   set_dont_touch $bank_delay_buffers
 }

@@ -117,21 +117,93 @@ proc clock_arrival {clock pin corner} {
   return $late
 }
 
-# Middle of a bank's register latencies, from its view's clock tree arcs
-# The view gives the earliest and latest register by min_clock_tree_path and
-# max_clock_tree_path. Centring that range on the top's registers keeps the
-# worst skew either way smallest. The middle entry of each table is taken.
-proc bank_latency_middle {view} {
-  set channel [open $view]
+# Mean clock latency of a bank's registers at a given slew on its clock pin, in ps
+# The bank's view stage writes the mean with no port slew. The slew adds what
+# the middle of the view's clock tree arcs adds between no slew and this one.
+proc bank_register_latency {views corner slew} {
+  set channel [open $views/llc_bank_$corner.latency]
   set text [read $channel]
   close $channel
-  set latencies {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\\s*cell_rise\\(\[^)\]*\\)\\s*.\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> values]} {
-      error "no $kind arc in $view"
-    }
-    set table [split $values ,]
-    lappend latencies [lindex $table [expr {[llength $table] / 2}]]
+  if {![regexp -line {^core_clk_mean_ps ([-0-9.]+)$} $text -> mean]} {
+    error "no core_clk_mean_ps in $views/llc_bank_$corner.latency"
   }
-  return [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
+  set channel [open $views/llc_bank_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set middle {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    if {$start < 0 || ![regexp -start $start {cell_rise\(([A-Za-z0-9_]+)\)\s*.\s*values\("([^"]+)"\)} $text -> template values]} {
+      error "no $kind arc in $views/llc_bank_$corner.lib"
+    }
+    set start [string first "lu_table_template($template)" $text]
+    if {$start < 0 || ![regexp -start $start {index_1\("([^"]+)"\)} $text -> index]} {
+      error "no index of $template in $views/llc_bank_$corner.lib"
+    }
+    lappend middle [table_at [split $index ,] [split $values ,] $slew]
+    lappend middle [table_at [split $index ,] [split $values ,] 0.0]
+  }
+  lassign $middle min_at_slew min_at_zero max_at_slew max_at_zero
+  return [expr {$mean + (($min_at_slew + $max_at_slew) - ($min_at_zero + $max_at_zero)) / 2.0}]
+}
+
+# Interpolate a one-dimensional table, holding its end values outside the index
+proc table_at {index values x} {
+  if {$x <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x1 [lindex $index $i]
+    if {$x <= $x1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $values end]
+}
+
+# Offset of a bank's registers from the top registers' mean at the slow corner, in ps
+proc bank_offset {name top_mean} {
+  set pin [get_pins $name/core_clk]
+  set slew [get_property $pin slew_max_rise]
+  set latency [bank_register_latency $::env(BANK_VIEWS) slow $slew]
+  return [expr {[clock_arrival core_clk $name/core_clk slow] + $latency - $top_mean}]
+}
+
+# Bring a bank nearer the top's mean by the flavours of its delay buffers
+# Each buffer in turn takes the RVT, LVT or SLVT flavour that leaves the bank
+# nearest the mean. A swap keeps the cell's size, place and pins, so it needs
+# no new placement, routing or extraction. Returns the offset left.
+proc trim_bank_delay {name top_mean} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[[$block findInst $name] findITerm core_clk] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match bank_clock_delay* [[$driver getInst] getName]]} break
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set offset [bank_offset $name $top_mean]
+  foreach buffer $chain {
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    foreach flavour {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+      set before [$buffer getMaster]
+      if {[$before getName] eq $flavour} continue
+      $buffer swapMaster [[ord::get_db] findMaster $flavour]
+      set trimmed [bank_offset $name $top_mean]
+      if {abs($trimmed) < abs($offset)} {
+        set offset $trimmed
+      } else {
+        $buffer swapMaster $before
+      }
+    }
+    $buffer setDoNotTouch $kept
+  }
+  puts [format "Clock: %s registers centred %+.1f ps from the top's mean, behind %s" $name $offset \
+    [join [lmap buffer $chain {[$buffer getMaster] getName}] ", "]]
+  return $offset
 }

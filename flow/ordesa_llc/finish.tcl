@@ -58,6 +58,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_
 report_corners final
 foreach clock {core_clk mem_clk} {
   foreach corner {slow fast} {
-    report_register_latency $clock $corner
+    set mean($clock,$corner) [report_register_latency $clock $corner]
   }
+}
+
+# Report each bank's registers against the top's mean
+# The offset adds the bank's own mean latency, at the slew on its pin, to the
+# arrival there. Flat timing gives the same figure from both layouts.
+foreach bank [instances_of llc_bank] {
+  puts [format "Clock: %s registers %+.1f ps from the top's mean at the slow corner" [$bank getName] \
+    [bank_offset [$bank getName] $mean(core_clk,slow)]]
 }

@@ -81,6 +81,18 @@ check_antennas
 repair_routed 2 5 10 [list -ext_model_file $platform/rcx_patterns.rules] \
   [list -bottom_routing_layer M2 -top_routing_layer M7]
 report_corners routed
+
+# Trim the banks' clock delay on the extracted wires
+# The clock stage centres each bank on placement's wire estimate, and the
+# routed trunks moved the banks by up to 11 ps from it, u_bank3's long trunk
+# most. Global routing's estimate put the registers 60 ps late, so the trim
+# waits for extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set top_mean [report_register_latency core_clk slow]
+foreach bank [instances_of llc_bank] {
+  trim_bank_delay [$bank getName] $top_mean
+}
+report_corners "banks' clock trimmed"
 unset_dont_touch [get_nets $crossings]
 unset_dont_touch $fill_buffers
 
