@@ -53,8 +53,15 @@ if {![info exists sdc_for_views] || !$sdc_for_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival core_clk]
-set mem_edge [at_mean_arrival mem_clk]
+# Flat timing names its own reference registers among the top's, because
+# there the banks' registers would join the mean
+if {[info exists port_reference_pin]} {
+  set core_edge [list -clock core_clk -reference_pin [get_pins $port_reference_pin(core_clk)]]
+  set mem_edge [list -clock mem_clk -reference_pin [get_pins $port_reference_pin(mem_clk)]]
+} else {
+  set core_edge [at_mean_arrival core_clk]
+  set mem_edge [at_mean_arrival mem_clk]
+}
 
 # Requester ports
 set requester_inputs [get_ports {req_valid* req_write* req_addr* req_wdata* req_wstrb* req_tag*}]

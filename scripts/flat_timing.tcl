@@ -221,6 +221,44 @@ if {$unannotated} {
 }
 progress "parasitics on every loaded net, $driver_only drivers without a load"
 
+# Pick the port budgets' reference registers among the top's own
+# The top's sign-off times the banks by their views, so its mean clock
+# arrival counts the top's registers alone, and so does this run. The
+# register nearest that mean, midway between early and late arrival, is the
+# reference, and the constraints read it from port_reference_pin. The
+# register files count as macros there and are left out here too.
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports core_clk]
+create_clock -name mem_clk -period 1250 [get_ports mem_clk]
+set_propagated_clock [all_clocks]
+foreach clock {core_clk mem_clk} {
+  set arrivals [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_bank*/* $name] || [get_property [get_cells -of_objects $pin] ref_name] in $top_macros} continue
+    sta::redirect_string_begin
+    report_arrival -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      fail "no $clock arrival at $name: $text"
+    }
+    dict set arrivals $name [expr {($early + $late) / 2.0}]
+  }
+  if {![dict size $arrivals]} {
+    fail "no top register of $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest ""
+  dict for {name arrival} $arrivals {
+    if {$nearest eq "" || abs($arrival - $mean) < abs([dict get $arrivals $nearest] - $mean)} {
+      set nearest $name
+    }
+  }
+  set ::port_reference_pin($clock) $nearest
+  set ::top_register_mean($clock) $mean
+  progress [format "%s: %d top registers, mean clock arrival %.1f ps, reference %s at %.1f ps" $clock \
+    [dict size $arrivals] $mean $nearest [dict get $arrivals $nearest]]
+}
+
 # Read the mode's constraints as after the tree
 set ::clock_tree_built 1
 set ::core_period $::env(CORE_PERIOD)
@@ -291,8 +329,8 @@ progress [format "setup WNS %.1f ps, TNS %.1f ps, %d endpoints; hold WNS %.1f ps
   $setup_wns $setup_tns $setup_violations $hold_wns $hold_tns $hold_violations]
 
 # Measure register-to-register paths apart from the port paths
-# The port budgets count from the register nearest the mean clock arrival,
-# which in a flat run is taken over the banks' registers too.
+# The port budgets count from the top's register nearest its registers' mean
+# clock arrival, as in the top's sign-off.
 set internal [dict create]
 foreach delay {max min} {
   set worst ""
