@@ -11,6 +11,7 @@ include tb/bench.mk
 include model/model.mk
 include tests/tests.mk
 include flow/flat.mk
+include flow/growth.mk
 
 LEVELS := llc_bank ordesa_llc
 SIGNOFF_JOBS ?= 8
@@ -93,23 +94,33 @@ nested-markers-bad-input:
 	@echo "Every bad input failed as expected"
 
 # Rebuild every level to GDS and sign it off
-# This runs outside CI, from a clean checkout, and takes about two hours on
-# 8 cores. Each step runs even when one before it failed, and the summary
-# names every failure. A level passes only on SIGNOFF PASS, and its whole
-# sign-off writes build/signoff/NAME.
-SIGNOFF_STEPS := power-sources-current signoff-llc_bank signoff-ordesa_llc scan-shift-llc_bank \
-  scan-shift-ordesa_llc scan-shift-bad xcheck xcheck-bad flat-timing flat-timing-bad-input targets \
-  targets-ordesa_llc ir-split nested-markers
+# This runs outside CI, from a clean checkout. The sign-off runs go in one
+# lane, the top's after the bank's, because the top's levels check reads the
+# bank's verdict. The project's own checks run beside them in a second lane.
+# Each step runs even when one before it failed, with its output in
+# build/signoff/steps, and the summary names every failure.
+SIGNOFF_RUNS := signoff-llc_bank signoff-ordesa_llc ir-split nested-markers
+SIGNOFF_CHECKS := power-sources-current scan-shift-llc_bank scan-shift-ordesa_llc scan-shift-bad xcheck xcheck-bad \
+  flat-timing flat-timing-bad-input targets targets-ordesa_llc cell-growth cell-growth-bad-input
+SIGNOFF_STEP_LOGS := build/signoff/steps
 .PHONY: signoff signoff-llc_bank signoff-ordesa_llc power-sources-current views
 
+define signoff_lane
+for step in $(1); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_STEP_LOGS)/$$step.log 2>&1; then verdict=passed; \
+  else verdict=failed; echo $$step >> $(SIGNOFF_STEP_LOGS)/failed; fi; \
+  echo "signoff: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+done
+endef
+
 signoff: views
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	@rm -rf $(SIGNOFF_STEP_LOGS)
+	@mkdir -p $(SIGNOFF_STEP_LOGS)
+	@{ $(call signoff_lane,$(SIGNOFF_RUNS)); } & { $(call signoff_lane,$(SIGNOFF_CHECKS)); } & wait
+	@if [ -s $(SIGNOFF_STEP_LOGS)/failed ]; then \
+	  echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_STEP_LOGS)/failed)"; exit 1; fi
+	@echo "signoff: every step passed"
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 views: final-llc_bank views-llc_bank final-ordesa_llc views-ordesa_llc picture-llc_bank picture-ordesa_llc

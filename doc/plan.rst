@@ -27,30 +27,41 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 14 30 14
+   :widths: 14 22 12 12 28 12
 
    * - Level
      - Module and instances
      - Cells (synthesized)
+     - Cells (routed)
      - SRAMs
      - Layers
    * - top
      - ordesa_llc
-     - 17,294
+     - 17,278
+     - 42,500
      - 8 fakeregfile_64x64, 4 fakeregfile_128x64
      - M1 to M7
    * - bank partition
      - llc_bank, as u_bank0 to u_bank3
-     - 25,486 each
+     - 25,477 each
+     - 33,689 each
      - 4 fakeram_256x128, 1 fakeram_256x64, 4 fakeram_32x46
      - M1 to M6
 
-That is 119,238 cells and 48 SRAMs, against about 109,000 planned, of which
-about 6,400 are the victim buffers' word checks added after the second review
-of the plan. The top's count is taken with the bank as a black box. The bank
-is a hardened block, placed four times. Its RTL stays in the top's design
-description, and the top reads the LEF, Liberty and GDS of the bank's own run.
-The sign-off configurations are signoff/ordesa_llc.toml and
+Cells are standard cells without the SRAMs, taps and fill. Synthesis gives
+119,186 cells and 48 SRAMs in all, against about 109,000 cells planned as
+placed. About 6,300 of the synthesized cells are the victim buffers' word
+checks, added after the second review of the plan. The routed layouts
+(commit cf7823d, RTL 6a5de55) hold 177,256 cells. Over half of the 58,070
+cells added is hold repair at the fast corner, into the SRAMs and register
+files with their 50 ps hold, along the scan chains and behind inputs with no
+minimum delay, and most of the rest buffers the top's long nets, among them
+about 6,000 cures for crosstalk noise. No limit asks for those, but the
+flow keeps them, because without them the top lost 18 ps of setup slack
+(runs/cell_growth.rst). The top's count is taken with the bank as a black
+box. The bank is a hardened block, placed four times. Its RTL stays in the
+top's design description, and the top reads the LEF, Liberty and GDS of the
+bank's own run. The sign-off configurations are signoff/ordesa_llc.toml and
 signoff/llc_bank.toml, each including its locked limits file. Both levels have
 the modes func and shift.
 
@@ -332,8 +343,9 @@ Bank outline
      - 9
      - 6,592.5
 
-Synthesis of the bank gives 25,486 cells, 8,092 of them flops, and about
-4,350 um2 of cells besides the SRAMs. At 53% starting utilization
+Synthesis of the bank gives 25,477 cells besides the nine SRAMs, 8,092 of
+them flops, with about 4,350 um2 of cell area. Routed, the bank holds 33,689
+cells without taps and fill. At 53% starting utilization
 (synthesized cells plus macros over the core area, as the project's own
 script measures it) the core needs about 10,946 / 0.53 = 20,650 um2. The
 eight word checks of the victim buffer (see the interface specification,
@@ -399,9 +411,9 @@ are rounded to 0.1 um.
 
 The box is 201,209 um2, the notch 50,532 um2 and the L 150,677 um2. The four
 bank dies take 85,167 um2, so the top owns 65,510 um2 (43%), because four
-equal partitions do not tile three quadrants. The top's 17,300 cells and 12
-macros fill only a small part of that, so the top is sized by its wiring,
-not by its cells.
+equal partitions do not tile three quadrants. The top's 17,278 synthesized
+cells (42,500 routed) and 12 macros fill only a small part of that, so the
+top is sized by its wiring, not by its cells.
 
 Each micron added to the band or to the strip under u_bank2 adds two to the
 box's height, because the notch is half the height. Both heights were
@@ -805,8 +817,9 @@ Set from the first synthesis and global route
 =============================================
 
 FILL_LINES is 2. The requirements let it take 1 to 4 and ask for the value
-that brings the bank nearest 23,000 cells. Synthesis of the bank at the slow
-corner against 1.111 ns gives these counts:
+that brings the bank nearest 23,000 cells. Trial synthesis of the bank at the
+slow corner against 1.111 ns, before the victim buffers' word checks, gave
+these counts, the nine SRAMs included:
 
 .. list-table::
    :header-rows: 1
@@ -821,6 +834,9 @@ corner against 1.111 ns gives these counts:
    * - 2
      - 23,912
      - 912 over
+
+With the word checks, the bank synthesizes to 25,477 cells and the nine
+SRAMs, and its routed layout holds 33,689 cells (see `Levels`_).
 
 The miss bound in the interface specification uses FILL_LINES = 2. When you
 change it, run ``python3 model/ordesa_llc.py --bound F 0 0`` and carry the new

@@ -100,10 +100,11 @@ eq-llc_bank: $(BANK_RESULTS)/place.odb
 # Touch a stamp only when the content of its inputs changes
 # A step then reruns after a real edit, not after a checkout or a rebuild
 # that gives the same files.
+# The new sum goes to a file of the shell's own, since the sign-off lanes can
+# check one stamp at the same time.
 define content_stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; md5sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FORCE:
