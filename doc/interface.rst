@@ -190,8 +190,7 @@ req_ready[i] is low in these cases:
 
 * while core_rst_n is low (straight from the pin, in the same cycle),
 * after a core reset until all four banks have initialized their tags,
-* while the requester's queue has no room (64 entries, a read takes one and a
-  write two),
+* while the requester's queue is full (see `Port queue`_),
 * in the cycle after a write is accepted, when its data beat is written into
   the queue.
 
@@ -204,6 +203,39 @@ Responses of one requester to one bank come in request order. Responses of
 one requester to different banks can come in any order, and the tag tells
 them apart. The queue is in order: a request waits until the request ahead of
 it has been popped.
+
+Port queue
+----------
+
+Each port keeps its accepted requests in a queue of 64 entries, in front of a
+head register that holds the one request waiting to be popped. A read takes
+one entry and a write two (the request and its data beat), both from the
+cycle of its acceptance. When the head register is free, or in the cycle in
+which its request pops, the oldest request leaves the queue for it, one entry
+per cycle, so a write's data beat leaves a cycle after its request. A request
+can leave in the cycle after its acceptance at the earliest, and the head
+register is taken from the cycle in which a request starts to leave. The head
+register is not one of the 64 entries.
+
+The port must have room for a write before it knows what the next request
+is. Outside the other cases above, req_ready is therefore high in cycle
+*n* + 1 exactly when at most 62 entries are in use at the end of cycle *n*,
+counting the request accepted in cycle *n* and leaving out the entries that
+left the queue in cycle *n*. A full queue holds 63 entries (when its last
+request is a read) or 64.
+
+With no pop, a port accepts exactly one request into the head register and
+then requests until more than 62 entries are in use. That is 64 reads in a
+row (1 in the head register and 63 in the queue), 33 writes (1 and 32), or
+43 requests that alternate a write and a read, starting with a write.
+
+A request is open from its acceptance to its response. The open requests of
+a port are those in the queue, the one in the head register, and on each
+bank the outstanding access (see `Outstanding accesses`_) and a read hit
+between its report in cycle *s* + 4 and its response. Counting a write as two
+entries, a port that sends to one bank under the default table has at most
+68 entries open: 64 in the queue, a write in the head register and a write
+outstanding on the bank.
 
 Address map
 ===========

@@ -22,4 +22,16 @@ module fakeram_256x128 (
     end
   end
 
+  // Apply an upset that the testbench asks for
+  // The request stands in the testbench package, so every simulation of this
+  // model compiles that package too. Only the row that holds exactly the
+  // given contents takes the upset, so it lands in one bank.
+  always @(negedge clk) begin
+    if (ordesa_llc_tb_pkg::upset_armed && !ordesa_llc_tb_pkg::upset_in_check
+        && mem[ordesa_llc_tb_pkg::upset_row] === ordesa_llc_tb_pkg::upset_match) begin
+      mem[ordesa_llc_tb_pkg::upset_row] = mem[ordesa_llc_tb_pkg::upset_row] ^ ordesa_llc_tb_pkg::upset_flip;
+      ordesa_llc_tb_pkg::upset_count++;
+    end
+  end
+
 endmodule

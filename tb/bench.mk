@@ -12,7 +12,11 @@ BENCH_RTL_PKG := $(wildcard rtl/common/*_pkg.sv rtl/bank/*_pkg.sv rtl/top/*_pkg.
 BENCH_RTL     := $(BENCH_RTL_PKG) \
                  $(filter-out $(BENCH_RTL_PKG),$(wildcard rtl/common/*.sv rtl/bank/*.sv rtl/top/*.sv)) \
                  $(wildcard models/*.v)
-BENCH_TB      := tb/ordesa_llc_tb_pkg.sv tb/axi_dram_model.sv tb/ordesa_llc_tb.sv
+
+# The data and check macro models read upset requests from the package, so
+# every simulation of them compiles it
+BENCH_PKG     := tb/ordesa_llc_tb_pkg.sv
+BENCH_TB      := $(BENCH_PKG) tb/axi_dram_model.sv tb/ordesa_llc_tb.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_TB)
 BENCH_BINARY  := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -20,7 +24,7 @@ VERILATOR       ?= verilator
 BENCH_VFLAGS    := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                    --top-module $(BENCH_TOP) --build-jobs 4 --threads 1 -O2
 
-.PHONY: bench bench-build bench-sim
+.PHONY: bench bench-build bench-sim bench-row-copy
 
 bench-build: $(BENCH_BINARY)
 
@@ -54,3 +58,23 @@ bench-sim:
 	@mkdir -p $(BENCH_DIR)
 	$(SIM_RUN) > $(BENCH_DIR)/sim.log 2>&1; status=$$?; tail -n 5 $(BENCH_DIR)/sim.log; \
 	  [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_DIR)/sim.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/sim.log
+
+# Show dirty_lines_every_set failing on a bank whose set 28 takes the valid
+# and dirty row of set 24. The target passes only when the random run fails
+# in that case. The fault writes into the design from outside, so it stays
+# out of the bench files that design.json lists.
+ROW_COPY_DIR   := $(BENCH_DIR)/row_copy
+ROW_COPY_FAULT := tests/cases/row_copy_fault.sv
+
+bench-row-copy: $(BENCH_SOURCES) $(ROW_COPY_FAULT)
+	@mkdir -p $(ROW_COPY_DIR)
+	$(VERILATOR) $(BENCH_VFLAGS) -Mdir $(ROW_COPY_DIR)/obj $(BENCH_SOURCES) $(ROW_COPY_FAULT) > $(ROW_COPY_DIR)/build.log 2>&1 \
+	  || (tail -40 $(ROW_COPY_DIR)/build.log; exit 1)
+	@./$(ROW_COPY_DIR)/obj/V$(BENCH_TOP) +test=random +seed=1 +period_ns=$(BENCH_PERIOD) > $(ROW_COPY_DIR)/random.1.log 2>&1; \
+	  grep 'fault:\|BENCH FAIL' $(ROW_COPY_DIR)/random.1.log; \
+	  if grep -q 'fault:' $(ROW_COPY_DIR)/random.1.log && grep -q '^BENCH FAIL random' $(ROW_COPY_DIR)/random.1.log \
+	     && ! grep -q 'case queue_full' $(ROW_COPY_DIR)/random.1.log; then \
+	    echo 'row copy caught by dirty_lines_every_set'; \
+	  else \
+	    echo 'row copy not caught by dirty_lines_every_set'; exit 1; \
+	  fi

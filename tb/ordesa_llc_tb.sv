@@ -1244,40 +1244,55 @@ module ordesa_llc_tb;
     wait_all_idle();
   endtask
 
-  // dirty_lines_every_set: two dirty lines in every set of every bank, in a
-  // pair of ways that changes with the set, so that no row of valid and dirty
-  // bits looks like its neighbours'. Other requesters then read both lines.
-  function automatic int pair_way(int set, int line);
-    return line == 0 ? set % 8 : (set % 8 + 1 + set / 8) % 8;
+  // dirty_lines_every_set: three dirty lines in every set of every bank, in
+  // three ways that no other set has, so that a set that takes another set's
+  // row of valid and dirty bits loses a line. Other requesters then read
+  // every line, and one more reads it again once all is quiet.
+  // Eight ways give only 28 pairs, so pairs can't tell 32 sets apart. The 32
+  // triples are four shapes, each turned through the eight ways.
+  function automatic int triple_way(int set, int line);
+    int offset;
+    case (line)
+      0:       offset = 0;
+      1:       offset = set / 8 == 2 ? 2 : 1;
+      default: offset = set / 8 == 0 ? 2 : set / 8 == 3 ? 4 : 3;
+    endcase
+    return (set % 8 + offset) % 8;
   endfunction
 
-  function automatic bit [31:0] pair_line(int set, int bank, int line);
-    return make_addr(19'h00E00 + 19'(pair_way(set, line)), set, bank, 0);
+  function automatic bit [31:0] triple_line(int set, int bank, int line);
+    return make_addr(19'h00E00 + 19'(triple_way(set, line)), set, bank, 0);
   endfunction
+
+  // Step of the case, watched by the row copy fault of make bench-row-copy
+  int dirty_lines_step = -1;
 
   task automatic case_dirty_lines_every_set();
     int fetched_again;
     progress("case dirty_lines_every_set");
 
-    // Write a word of each line, one miss each, then read it from two other
-    // requesters
-    for (int step = 0; step < 2; step++) begin
+    // Write a word of each line, one miss each, read it from two other
+    // requesters, and then from a third
+    for (int step = 0; step < 3; step++) begin
+      dirty_lines_step = step;
       for (int r = 0; r < REQUESTERS; r++) begin
         workers++;
         fork
           automatic int requester = r;
-          automatic int reading = step;
+          automatic int current = step;
           begin
             for (int set = 0; set < 32; set++)
-              for (int line = 0; line < 2; line++)
+              for (int line = 0; line < 3; line++)
                 for (int bank = 0; bank < BANKS; bank++) begin
                   int way;
-                  way = pair_way(set, line);
-                  if (reading == 0 && way == requester)
-                    write(requester, word_of(pair_line(set, bank, line), way),
+                  way = triple_way(set, line);
+                  if (current == 0 && way == requester)
+                    write(requester, word_of(triple_line(set, bank, line), way),
                           {16'h0E0E, 16'(line), 16'(set), 16'(bank)});
-                  if (reading == 1 && (way == (requester + 6) % 8 || way == (requester + 3) % 8))
-                    read(requester, word_of(pair_line(set, bank, line), way));
+                  if (current == 1 && (way == (requester + 6) % 8 || way == (requester + 3) % 8))
+                    read(requester, word_of(triple_line(set, bank, line), way));
+                  if (current == 2 && way == (requester + 7) % 8)
+                    read(requester, word_of(triple_line(set, bank, line), way));
                 end
             workers--;
           end
@@ -1289,28 +1304,54 @@ module ordesa_llc_tb;
 
     // Report outside the loop, so that the message is built once
     fetched_again = -1;
-    for (int index = 0; index < 64 * BANKS; index++)
-      if (reads_of(pair_line(index / 8, index / 2 % BANKS, index % 2)) != 1)
+    for (int index = 0; index < 96 * BANKS; index++)
+      if (reads_of(triple_line(index / 12, index / 3 % BANKS, index % 3)) != 1)
         fetched_again = index;
     if (fetched_again >= 0)
-      fail($sformatf("dirty_lines_every_set: line %08h (set %0d, bank %0d) was fetched %0d times, not once",
-                     pair_line(fetched_again / 8, fetched_again / 2 % BANKS, fetched_again % 2),
-                     fetched_again / 8, fetched_again / 2 % BANKS,
-                     reads_of(pair_line(fetched_again / 8, fetched_again / 2 % BANKS, fetched_again % 2))));
+      fail($sformatf("dirty_lines_every_set: line %08h (set %0d, bank %0d, way %0d) was fetched %0d times, not once",
+                     triple_line(fetched_again / 12, fetched_again / 3 % BANKS, fetched_again % 3),
+                     fetched_again / 12, fetched_again / 3 % BANKS, triple_way(fetched_again / 12, fetched_again % 3),
+                     reads_of(triple_line(fetched_again / 12, fetched_again / 3 % BANKS, fetched_again % 3))));
   endtask
 
   // queue_full: every requester sends requests to a line of its own without
   // waiting for the answers, reusing tags, so that its queue fills. Reads
   // alone come first, then writes alone, then both in turn. The word steps
   // through seven of the eight, so that a request overwritten by the one 64
-  // entries later shows in the data as well as in the tag order.
+  // entries later shows in the data as well as in the tag order. The same
+  // streams then wait behind a miss that the DRAM holds, and each port must
+  // take exactly what its queue and head register hold.
   function automatic bit [31:0] stream_word(int requester, int index);
     return make_addr(19'h00F00 + 19'(requester), 24 + requester, requester % BANKS, index % 7);
+  endfunction
+
+  function automatic bit stream_write(int phase, int index);
+    return phase == 1 || (phase == 2 && index % 2 == 0);
+  endfunction
+
+  // Requests of a stream that a port takes with no pop: one for the head
+  // register, then more while at most 62 of the 64 queue entries are in use
+  function automatic int unpopped_capacity(int phase);
+    int entries;
+    int taken;
+    entries = 0;
+    taken = 1;
+    while (entries <= 62) begin
+      entries += stream_write(phase, taken) ? 2 : 1;
+      taken++;
+    end
+    return taken;
+  endfunction
+
+  function automatic bit [31:0] blocking_line(int requester, int phase);
+    return make_addr(19'h00F10 + 19'(8 * phase + requester), 16 + requester, requester % BANKS, 0);
   endfunction
 
   task automatic case_queue_full();
     int stream_length [3];
     int most_open;
+    int capacity;
+    int taken;
     progress("case queue_full");
     stream_length = '{96, 64, 64};
 
@@ -1324,8 +1365,7 @@ module ordesa_llc_tb;
       for (int r = 0; r < REQUESTERS; r++) begin
         ready_low_cycles[r] = 0;
         for (int i = 0; i < stream_length[phase]; i++)
-          push_in_order(r, phase == 1 || (phase == 2 && i % 2 == 0), stream_word(r, i),
-                        {16'h0F0F, 16'(r), 16'(phase), 16'(i)});
+          push_in_order(r, stream_write(phase, i), stream_word(r, i), {16'h0F0F, 16'(r), 16'(phase), 16'(i)});
       end
       wait_all_idle();
 
@@ -1337,12 +1377,41 @@ module ordesa_llc_tb;
                            r, stream_length[phase]));
     end
 
-    // Report the most entries one port held
+    // Hold each stream behind a miss on its bank, whose R beats the DRAM
+    // keeps back, and count what every port takes
+    for (int phase = 0; phase < 3; phase++) begin
+      capacity = unpopped_capacity(phase);
+      dram_r_hold = 1;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        push_in_order(r, 0, blocking_line(r, phase), 0);
+        for (int i = 0; i < capacity + 16; i++)
+          push_in_order(r, stream_write(phase, i), stream_word(r, i), {16'h0F1F, 16'(r), 16'(phase), 16'(i)});
+      end
+      wait_cycles(400);
+      for (int r = 0; r < REQUESTERS; r++) begin
+        if (reads_of(blocking_line(r, phase)) != 1)
+          fail($sformatf("queue_full: the miss on %08h that holds requester %0d's stream sent %0d ARs, not one",
+                         blocking_line(r, phase), r, reads_of(blocking_line(r, phase))));
+        taken = capacity + 17 - send_queue[r].size() - 1;
+        if (taken != capacity)
+          fail($sformatf("queue_full: requester %0d took %0d requests of a held stream of %s, not %0d",
+                         r, taken, phase == 0 ? "reads" : phase == 1 ? "writes" : "writes and reads", capacity));
+      end
+      progress($sformatf("queue_full: every port took %0d requests behind a held miss", capacity));
+      dram_r_hold = 0;
+      wait_all_idle();
+    end
+
+    // One port on one bank holds at most the queue, a write in the head
+    // register and a write outstanding, 68 entries
     most_open = 0;
     for (int r = 0; r < REQUESTERS; r++)
       if (most_entries_open[r] > most_open)
         most_open = most_entries_open[r];
     progress($sformatf("queue_full: at most %0d entries open on one port", most_open));
+    if (most_open > 68)
+      fail($sformatf("queue_full: a port held %0d entries open, above the 68 of its queue, head register and bank",
+                     most_open));
   endtask
 
   // Random reads and writes on every port, after two directed cases
@@ -2849,6 +2918,132 @@ module ordesa_llc_tb;
     wait_all_idle();
   endtask
 
+  // Check byte of a data word, from the masks of the interface specification
+  localparam logic [63:0] CHECK_MASK [8] = '{
+    64'hDF04_2258_44B1_2CB7, 64'hEF08_44A8_8952_555B, 64'hF710_8931_1264_9A6D, 64'h7B21_11C2_2388_E38E,
+    64'hBD42_1E04_3C0F_03F0, 64'h3E83_E007_C00F_FC00, 64'hC0FC_0007_FFF0_0000, 64'h00FF_FFF8_0000_0000
+  };
+
+  function automatic logic [7:0] check_byte(logic [63:0] data);
+    logic [7:0] check;
+    for (int j = 0; j < 8; j++)
+      check[j] = ^(data & CHECK_MASK[j]);
+    return check;
+  endfunction
+
+  // Ask the macro models to invert bits of the one row that holds the given
+  // contents
+  task automatic plant_upset(bit in_check, bit [7:0] row, logic [127:0] contents, logic [127:0] flip, string what);
+    int unsigned count_before;
+    count_before = upset_count;
+    upset_in_check = in_check;
+    upset_row = row;
+    upset_match = contents;
+    upset_flip = flip;
+    upset_armed = 1;
+    wait_cycles(1);
+    upset_armed = 0;
+    if (upset_count != count_before + 1)
+      fail($sformatf("victim_single_errors: %0d array rows matched %s, not one", upset_count - count_before, what));
+  endtask
+
+  // victim_single_errors: a dirty line in way r of sets 0 to 2 of every bank
+  // takes one upset in each word, which the macro models plant. The place
+  // in the 72-bit code word moves with the line and the word, so that over
+  // the 72 lines every word has an error at every data and check bit. A miss
+  // of the owner then evicts each line, which must leave corrected.
+  function automatic bit [31:0] upset_line(int index, bit evicting);
+    return make_addr((evicting ? 19'h00B50 : 19'h00B40) + 19'(index % 8), index / 32, index / 8 % BANKS, 0);
+  endfunction
+
+  function automatic int upset_position(int index, int word);
+    return (index + 9 * word) % 72;
+  endfunction
+
+  task automatic case_victim_single_errors();
+    bit [31:0]    line;
+    bit [7:0]     row;
+    logic [63:0]  word [8];
+    logic [63:0]  check_row;
+    logic [63:0]  check_flip;
+    logic [127:0] flip;
+    int           position;
+    int           unfinished;
+    int           wrong_index;
+    int           wrong_word;
+    progress("case victim_single_errors");
+
+    // Install one dirty line per owner, set and bank
+    for (int index = 0; index < 72; index++)
+      write(index % 8, upset_line(index, 0), {16'h0B4B, 16'(index), 32'h5EC0_DED0});
+    wait_all_idle();
+    wait_cycles(64);
+
+    // Plant the errors, one data row at a time, then the check row
+    for (int index = 0; index < 72; index++) begin
+      line = upset_line(index, 0);
+      row = {5'(index / 32), 3'(index % 8)};
+      check_flip = '0;
+      for (int w = 0; w < 8; w++) begin
+        word[w] = scoreboard_word(word_index(word_of(line, w)));
+        check_row[8 * w +: 8] = check_byte(word[w]);
+        position = upset_position(index, w);
+        if (position >= 64)
+          check_flip[8 * w + position - 64] = 1'b1;
+      end
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        flip = '0;
+        for (int half = 0; half < 2; half++) begin
+          position = upset_position(index, 2 * quarter + half);
+          if (position < 64)
+            flip[64 * half + position] = 1'b1;
+        end
+        if (flip != '0)
+          plant_upset(0, row, {word[2 * quarter + 1], word[2 * quarter]}, flip,
+                      $sformatf("quarter %0d of line %08h", quarter, line));
+      end
+      if (check_flip != '0)
+        plant_upset(1, row, {64'd0, check_row}, {64'd0, check_flip}, $sformatf("the check row of line %08h", line));
+    end
+    progress($sformatf("victim_single_errors: 576 single-bit errors planted through %0d row upsets", upset_count));
+
+    // Evict every line by a miss of its owner
+    for (int index = 0; index < 72; index++)
+      read(index % 8, upset_line(index, 1));
+    wait_all_idle();
+
+    // Wait for the writebacks and compare every word with the line as written
+    unfinished = 72;
+    for (int i = 0; i < 2000 && (unfinished > 0 || dram_writes_open != 0); i++) begin
+      wait_cycles(1);
+      unfinished = 0;
+      for (int index = 0; index < 72; index++)
+        if (writes_of(upset_line(index, 0)) == 0)
+          unfinished++;
+    end
+    wrong_index = -1;
+    wrong_word = -1;
+    for (int index = 0; index < 72; index++) begin
+      if (writes_of(upset_line(index, 0)) != 1)
+        wrong_index = index;
+      for (int w = 0; w < 8; w++)
+        if (dram_read_word(word_index(word_of(upset_line(index, 0), w)))
+            !== scoreboard_word(word_index(word_of(upset_line(index, 0), w)))) begin
+          wrong_index = index;
+          wrong_word = w;
+        end
+    end
+    if (wrong_index >= 0 && wrong_word < 0)
+      fail($sformatf("victim_single_errors: line %08h was written back %0d times, not once",
+                     upset_line(wrong_index, 0), writes_of(upset_line(wrong_index, 0))));
+    if (wrong_index >= 0)
+      fail($sformatf("victim_single_errors: the writeback of %08h carried %016h in word %0d (error at code bit %0d), not %016h",
+                     upset_line(wrong_index, 0),
+                     dram_read_word(word_index(word_of(upset_line(wrong_index, 0), wrong_word))), wrong_word,
+                     upset_position(wrong_index, wrong_word),
+                     scoreboard_word(word_index(word_of(upset_line(wrong_index, 0), wrong_word)))));
+  endtask
+
   // Replacement right after reset: requester 7 leaves a line in way 7 of
   // every set of every bank. Every requester, given all ways, then misses
   // twice in each set and reads its first line again. Its pointer starts at
@@ -2973,6 +3168,8 @@ module ordesa_llc_tb;
     case_refill_error_dirty_victim();
 
     ecc_dirty_lines();
+
+    case_victim_single_errors();
 
     // Drop and fetch again a clean line with a bad tag parity bit, in each
     // way of bank 0

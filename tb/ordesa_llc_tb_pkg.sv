@@ -22,6 +22,16 @@ package ordesa_llc_tb_pkg;
   bit          dram_b_hold       = 0;
   bit          dram_newest_first = 0;
 
+  // Array upsets asked for by the tests. The data and check macro models
+  // apply one at the next falling edge of their clock, in the one row that
+  // holds exactly the given contents.
+  bit           upset_armed    = 0;
+  bit           upset_in_check = 0;
+  bit [7:0]     upset_row      = 0;
+  logic [127:0] upset_match    = '0;
+  logic [127:0] upset_flip     = '0;
+  int unsigned  upset_count    = 0;
+
   // Transactions opened before a core reset are left out of the line checks
   int unsigned dram_epoch = 0;
 

@@ -8,11 +8,12 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(PLATFORM_DIR)/verilog/stdce
 
 # Bank alone, and the top with the placed bank in each of its four partitions
 SCAN_BANK_ARGS = --netlist $(BANK_RESULTS)/place.v --report $(BANK_RESULTS)/scan_chains.rpt --ports 4 \
-  --models $(BANK_MACROS:%=models/%.v) --bench tests/scan/scan_shift_driver.sv tests/scan/scan_shift_llc_bank.sv
+  --models $(BANK_MACROS:%=models/%.v) \
+  --bench $(BENCH_PKG) tests/scan/scan_shift_driver.sv tests/scan/scan_shift_llc_bank.sv
 SCAN_TOP_ARGS = --netlist $(TOP_RESULTS)/place.v --report $(TOP_RESULTS)/scan_chains.rpt --ports 21 \
   --block-netlist $(BANK_RESULTS)/place.v --block-report $(BANK_RESULTS)/scan_chains.rpt --block-bases 5 9 13 17 \
   --models $(BANK_MACROS:%=models/%.v) $(TOP_MACROS:%=models/%.v) \
-  --bench tests/scan/scan_shift_driver.sv tests/scan/scan_shift_ordesa_llc.sv
+  --bench $(BENCH_PKG) tests/scan/scan_shift_driver.sv tests/scan/scan_shift_ordesa_llc.sv
 
 scan-shift-llc_bank scan-shift-bad-llc_bank: SCAN_SIM_TOP = scan_shift_llc_bank
 scan-shift-ordesa_llc scan-shift-bad-ordesa_llc: SCAN_SIM_TOP = scan_shift_ordesa_llc
@@ -37,7 +38,7 @@ scan-shift-bad-ordesa_llc: place-llc_bank place-ordesa_llc
 # Four-state RTL run after reset
 XCHECK_DIR := build/xcheck
 XCHECK_SIM_TOP := xcheck_tb
-XCHECK_FILES = $(BENCH_RTL) tests/xcheck/xcheck_tb.sv
+XCHECK_FILES = $(BENCH_RTL) $(BENCH_PKG) tests/xcheck/xcheck_tb.sv
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
