@@ -19,11 +19,46 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 BANK_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS),faults
 CI_DIR := build/ci
 
-.PHONY: ci function early targets docs reference-model lock
+# Thread counts of the CI steps
+# Both levels' function runs go beside a lane of the other steps, which run
+# one at a time, at 4 threads each (synthesis, layout, equivalence and the
+# simulator). Together they stay within the machine's 15 cores.
+CI_TOP_JOBS ?= 5
+CI_BANK_JOBS ?= 6
+CI_LANE_JOBS ?= 4
+
+.PHONY: ci ci-lane function function-ordesa_llc function-llc_bank early targets docs reference-model lock
 
 # Checks run on every landing
-ci: lock docs reference-model function xcheck ci-llc_bank scan-shift-llc_bank early targets
-	@echo "ci: 9 passed, 0 failed"
+CI_LANE_STEPS := lock docs reference-model xcheck ci-llc_bank scan-shift-llc_bank targets early
+CI_STEPS := function-ordesa_llc function-llc_bank $(CI_LANE_STEPS)
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/steps.txt
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-step-function-ordesa_llc ci-step-function-llc_bank ci-lane; \
+	status=$$?; \
+	for step in $(CI_STEPS); do grep -q "^ci: $$step " $(CI_DIR)/steps.txt || echo "ci: $$step not run"; done; \
+	passed=$$(grep -c ' passed ' $(CI_DIR)/steps.txt); \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Run the lane in order, and its layout checks after the bank's placement
+ci-lane: $(CI_LANE_STEPS:%=ci-step-%)
+.NOTPARALLEL: ci-lane
+ci-step-scan-shift-llc_bank ci-step-targets ci-step-early: ci-step-ci-llc_bank
+
+ci-step-function-ordesa_llc: CI_STEP_JOBS = $(CI_TOP_JOBS)
+ci-step-function-llc_bank: CI_STEP_JOBS = $(CI_BANK_JOBS)
+CI_STEP_JOBS ?= $(CI_LANE_JOBS)
+
+# Run one step in a make of its own and print its time
+ci-step-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_STEP_JOBS) $*; then verdict=passed; else verdict=failed; fi; \
+	echo "ci: $* $$verdict in $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt; \
+	test $$verdict = passed
 
 lock:
 	signoff lock
@@ -40,8 +75,12 @@ reference-model:
 	python3 model/ordesa_llc.py --self-test
 
 # Bench, coverage and mutants at each level, and the bank's planted faults
-function:
+function: function-ordesa_llc function-llc_bank
+
+function-ordesa_llc:
 	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(CI_DIR)/ordesa_llc.function
+
+function-llc_bank:
 	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) --only $(BANK_FUNCTION_CHECKS) --out $(CI_DIR)/llc_bank.function
 
 # Constraints at each level, on the placed bank and the synthesized top
