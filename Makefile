@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/ordesa_llc.mk
+include flow/handoff.mk
 include tb/bench.mk
 include model/model.mk
 include tests/tests.mk
@@ -138,9 +139,9 @@ nested-markers-bad-input:
 # bank's verdict. The project's own checks run beside them in a second lane.
 # Each step runs even when one before it failed, with its output in
 # build/signoff/steps, and the summary names every failure.
-SIGNOFF_RUNS := signoff-llc_bank signoff-ordesa_llc ir-split nested-markers
+SIGNOFF_RUNS := signoff-llc_bank signoff-ordesa_llc ir-split nested-markers handoff
 SIGNOFF_CHECKS := power-sources-current scan-shift-llc_bank scan-shift-ordesa_llc scan-shift-bad xcheck xcheck-bad \
-  flat-timing flat-timing-bad-input targets targets-ordesa_llc cell-growth cell-growth-bad-input
+  flat-timing flat-timing-bad-input targets targets-ordesa_llc cell-growth cell-growth-bad-input handoff-bad-input
 SIGNOFF_STEP_LOGS := build/signoff/steps
 .PHONY: signoff signoff-llc_bank signoff-ordesa_llc power-sources-current views
 
