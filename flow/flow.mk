@@ -135,24 +135,20 @@ $(BANK_RESULTS)/final.odb $(BANK_RESULTS)/final.def &: $(BANK_RESULTS)/route.odb
 	$(call bank_stage,finish)
 
 # Merge the cells' layouts into the routed bank
-# The SRAMs have no layout in the kit. Their cells get the LEF's pin shapes
-# and nothing else, as a memory's abstract would give them, so that the
-# grid's vias over the pins are seen joined to them wherever the bank is
-# placed. KLayout finds the LEF files of a technology file relative to the
-# DEF, so a copy with full paths is made for the run.
+# The SRAMs have no layout in the kit and stay empty cells. KLayout finds the
+# LEF files of a technology file relative to the DEF, so a copy with full
+# paths is made for the run.
 BANK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(BANK_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 BANK_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BANK_RESULTS)/final.gds: $(BANK_RESULTS)/final.def scripts/add_macro_pins.py
+$(BANK_RESULTS)/final.gds: $(BANK_RESULTS)/final.def
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(BANK_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BANK_RESULTS)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=llc_bank -rd in_def=$< -rd in_files="$(BANK_CELL_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd tech_file=$(BANK_RESULTS)/klayout.lyt -rd out_file=$(BANK_RESULTS)/merged.gds \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BANK_RESULTS)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BANK_RESULTS)/gds.log 2>&1 || { tail -20 $(BANK_RESULTS)/gds.log; exit 1; }
 	@grep -E "ERROR|WARNING" $(BANK_RESULTS)/gds.log || true
-	python3 scripts/add_macro_pins.py --gds $(BANK_RESULTS)/merged.gds --tech $(BANK_RESULTS)/klayout.lyt \
-	  --lef $(BANK_MACROS:%=$(PLATFORM_DIR)/lef/%.lef) --out $@
 
 # Views of the routed bank for the top: LEF, and a timing view and the
 # registers' mean clock latency per corner
