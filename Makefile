@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/ordesa_llc.mk
+include eco/eco.mk
 include flow/handoff.mk
 include tb/bench.mk
 include model/model.mk
@@ -91,7 +92,7 @@ early: place-llc_bank abstract-llc_bank synth-ordesa_llc
 
 # Floorplan and scan targets of the placed bank, the IR split of the limits,
 # and both checks seen to fail
-targets: place-llc_bank targets-bad-input ir-split-bad-input nested-markers-bad-input
+targets: place-llc_bank targets-bad-input ir-split-bad-input nested-markers-bad-input eco-count-bad-input
 	python3 scripts/check_targets.py bank --platform $(PLATFORM_DIR) --def $(BANK_RESULTS)/place.def \
 	  --flow-script flow/llc_bank/place.tcl --netlist $(BANK_NETLIST) --chains
 	$(IR_SPLIT)
@@ -139,9 +140,11 @@ nested-markers-bad-input:
 # bank's verdict. The project's own checks run beside them in a second lane.
 # Each step runs even when one before it failed, with its output in
 # build/signoff/steps, and the summary names every failure.
-SIGNOFF_RUNS := signoff-llc_bank signoff-ordesa_llc ir-split nested-markers handoff
+SIGNOFF_RUNS := signoff-llc_bank signoff-ordesa_llc ir-split nested-markers handoff \
+  eco-signoff-llc_bank eco-signoff-ordesa_llc handoff-eco
 SIGNOFF_CHECKS := power-sources-current scan-shift-llc_bank scan-shift-ordesa_llc scan-shift-bad xcheck xcheck-bad \
-  flat-timing flat-timing-bad-input targets targets-ordesa_llc cell-growth cell-growth-bad-input handoff-bad-input
+  flat-timing flat-timing-bad-input targets targets-ordesa_llc cell-growth cell-growth-bad-input handoff-bad-input \
+  eco-count flat-timing-eco
 SIGNOFF_STEP_LOGS := build/signoff/steps
 .PHONY: signoff signoff-llc_bank signoff-ordesa_llc power-sources-current views
 

@@ -14,11 +14,12 @@ BANK_FINAL_V ?= build/flow/llc_bank/final.v
 BANK_SPEF_slow ?= build/flow/llc_bank/routed/llc_bank_slow.spef
 BANK_SPEF_fast ?= build/flow/llc_bank/routed/llc_bank_fast.spef
 CORE_PERIOD ?= 1149
+FLAT_SDC_DIR ?= constraints
 
 .PHONY: flat-timing flat-timing-bad-input $(FLAT_CASES:%=flat-timing-%)
 
 # Settings of one run: mode, corner, report folder and scratch folder
-flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/ordesa_llc.$(1).sdc FLAT_REPORT_DIR=$(3) \
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_DIR)/ordesa_llc.$(1).sdc FLAT_REPORT_DIR=$(3) \
   FLAT_WORK_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD=$(CORE_PERIOD) \
   TOP_FINAL_V=$(TOP_FINAL_V) TOP_SPEF=$(TOP_SPEF_$(2)) BANK_FINAL_V=$(BANK_FINAL_V) BANK_SPEF=$(BANK_SPEF_$(2))
 
