@@ -30,6 +30,32 @@ Clocks
      - asynchronous to core_clk, must be the clock of the DRAM controller's
        AXI subordinate port
 
+The port budgets below count from the mean clock arrival at the block's own
+port registers, so your port registers must be clocked to arrive at the
+same time. The routed layouts of commit 9efee14, which both revisions share,
+give these latencies from the clock pin, with each bank's registers centred
+within 2.4 ps of the top's at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Registers
+     - Slow corner mean (ps)
+     - Fast corner mean (ps)
+     - Spread, slow (ps)
+   * - core_clk
+     - 4,362 at the top
+     - 488.0
+     - 291.6
+     - 75.5
+   * - mem_clk
+     - 531
+     - 219.1
+     - 135.3
+     - 9.0
+
 The two clocks may start in any order and need no phase relation. Both pins
 are on the west edge, core_clk within the height of the north band (y 466.8
 to 527.9 um) and mem_clk within the south strip (y 0 to 101 um). Neither clock
@@ -175,11 +201,45 @@ Cell power is taken from the testbench's workload run. The SRAM views are
 typical only, so every power, IR and SRAM-dependent timing figure is an
 estimate.
 
+Revisions
+=========
+
+Two revisions are delivered. The 870 MHz revision is the routed database
+built by the flow, and it is signed off at a core_clk period of 1.149 ns.
+The 900 MHz revision is made from that database by the timing ECO
+(eco/), and it is signed off at 1.111 ns with every other target
+unchanged: the same setup uncertainty of 34.5 ps, hold uncertainty, OCV,
+port budgets, mem_clk and scan shift periods.
+
+The flow already closes both levels at 1.111 ns, so the ECO's timing
+rounds found no path to repair and changed no cell at either level. The two
+revisions therefore have the same GDS, LEF, netlist and parasitics, and
+differ in their constraints (period 1.111 ns) and in their sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - 870 MHz (1.149 ns)
+     - 900 MHz (1.111 ns)
+   * - cells changed by the ECO
+     - none
+     - 0 of 36,406 in the bank, 0 of 51,679 at the top
+   * - worst setup slack, bank
+     - +66.8 ps
+     - +28.8 ps
+   * - worst hold slack, bank
+     - +10.9 ps
+     - +10.9 ps
+
 Delivered views
 ===============
 
-Both revisions are delivered: the signed-off 870 MHz database and the
-900 MHz ECO database, each at both levels.
+Both revisions are delivered at both levels. ``make handoff`` collects the
+870 MHz set into build/handoff/870, and ``make handoff-eco`` the 900 MHz set
+into build/handoff/900. Each set has a MANIFEST.txt that names the commit,
+the revision, each level's sign-off verdict and the SHA-256 of every file.
 
 .. list-table::
    :header-rows: 1
@@ -238,12 +298,16 @@ tools/README.rst.
        netlist, SPEF and SDC (build/flow/llc_bank/routed and
        build/flow/ordesa_llc/views beside each level's final.gds, final.v
        and SPEF) and a picture of each
+   * - ``make eco``
+     - the 900 MHz ECO of both levels from their routed databases, with
+       its views, its timing in both modes and its sign-off
+   * - ``make handoff``, ``make handoff-eco``
+     - the hand-off sets of the two revisions, with their manifests
    * - ``make signoff``
-     - ``make views``, then the whole sign-off at both levels and the
-       project's own checks (scan shift, four-state reset, flat timing,
-       target checks and the IR split); outside CI
-
-The 900 MHz ECO revision is not built yet.
+     - ``make views``, then the whole sign-off of both levels and of their
+       ECO, and the project's own checks (scan shift, four-state reset,
+       flat timing of both revisions, target checks, the IR split, the
+       ECO count) and both hand-off sets; outside CI
 
 What is an estimate
 ===================
