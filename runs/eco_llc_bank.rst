@@ -99,3 +99,27 @@ record                 runs/signoff.csv has no rows for llc_bank_eco yet
 
 Because the ECO changes nothing, frozen and the share goal can't pass on this
 layout. ``make eco-count`` compares the two DEFs and stands in for both.
+
+The bank was then run again whole at commit a1e906a, on the ECO layout
+remade from the flow of commit 9efee14 (unchanged for the bank), with the
+frozen start given as the start's DEF, the two tool rows of signoff/pending
+and ``--record`` (runs/signoff_llc_bank_eco.txt). It took 69 minutes at
+4 threads beside other runs and ended SIGNOFF OPEN with 27 checks passed,
+open only on frozen and the share goal:
+
+======================  ====================================================
+Figure                  llc_bank_eco at a1e906a
+======================  ====================================================
+setup, hold             +28.8 ps (slow), +10.9 ps (fast) at 1.111 ns
+power                   52.0 mW on the workload at 1.111 ns
+design, macros, bench   passed, with the bench of commit 327b980
+drc, lvs                passed
+frozen                  open (tool): the ECO's DEF is the start's
+goals                   die area and period_ns 1.111 passed; the share is
+                        open (tool) for want of frozen's figures
+record                  16 figures written to runs/signoff.csv
+======================  ====================================================
+
+The top's ECO was timed alone (``--only timing``), because its whole run
+would not have ended in the session beside the 870 MHz sign-off of the top.
+
