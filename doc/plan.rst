@@ -38,7 +38,7 @@ Levels
    * - top
      - ordesa_llc
      - 17,278
-     - 42,500
+     - 44,258
      - 8 fakeregfile_64x64, 4 fakeregfile_128x64
      - M1 to M7
    * - bank partition
@@ -52,7 +52,7 @@ Cells are standard cells without the SRAMs, taps and fill. Synthesis gives
 119,186 cells and 48 SRAMs in all, against about 109,000 cells planned as
 placed. About 6,300 of the synthesized cells are the victim buffers' word
 checks, added after the second review of the plan. The routed layouts
-(commit cf7823d, RTL 6a5de55) hold 177,256 cells. Over half of the 58,070
+(commit 9efee14, RTL 6a5de55) hold 179,014 cells. Over half of the 59,828
 cells added is hold repair at the fast corner, into the SRAMs and register
 files with their 50 ps hold, along the scan chains and behind inputs with no
 minimum delay, and most of the rest buffers the top's long nets, among them
@@ -412,7 +412,7 @@ are rounded to 0.1 um.
 The box is 201,209 um2, the notch 50,532 um2 and the L 150,677 um2. The four
 bank dies take 85,167 um2, so the top owns 65,510 um2 (43%), because four
 equal partitions do not tile three quadrants. The top's 17,278 synthesized
-cells (42,500 routed) and 12 macros fill only a small part of that, so the
+cells (44,258 routed) and 12 macros fill only a small part of that, so the
 top is sized by its wiring, not by its cells.
 
 Each micron added to the band or to the strip under u_bank2 adds two to the

@@ -2,12 +2,17 @@ Cell growth from synthesis to the routed layout
 ===============================================
 
 Synthesis gives the design 119,186 standard cells (the top's 17,278 and four
-banks of 25,477), and the routed layouts of commit cf7823d (RTL 6a5de55)
-hold 177,256, so placement, the clock trees and the repairs add 58,070
-cells (+48.7%). Here a cell is a standard cell without taps and fill. The
+banks of 25,477), and the routed layouts of commit 9efee14 (RTL 6a5de55)
+hold 179,014, so placement, the clock trees and the repairs add 59,828
+cells (+50.2%). Here a cell is a standard cell without taps and fill. The
 SRAMs, register files and bank instances are left out, so synthesis' own
 counts (25,486 for the bank and 17,294 for the top) are larger by their 9
 and 16 macro instances. The plan expected about 109,000 cells as placed.
+
+Commit 9efee14 rebuilt the top with a new clock stage (runs/clock_balance.rst)
+and left the bank's layout as it was at commit cf7823d, so only the top's
+counts differ from those first recorded here. The ``make signoff`` run of
+commit d486e71 signs off these same layouts.
 
 How the cells were counted
 --------------------------
@@ -15,7 +20,7 @@ How the cells were counted
 ``make cell-growth`` (flow/growth.mk) runs scripts/cell_growth.py on each
 level's synthesized netlist and on every stage's DEF in build/flow, with the
 areas of the kit's LEF views, and writes build/growth/LEVEL.txt. It took
-34 seconds on one thread. A cell belongs to the first stage whose DEF holds
+27 seconds on one thread. A cell belongs to the first stage whose DEF holds
 it, and to a kind by the name that the layout scripts or the repairs gave
 it:
 
@@ -46,6 +51,11 @@ that no rule names, an unparsed line and a missing or cut-off file, and
 ``make cell-growth-bad-input`` shows it failing on the hand-written cases in
 tests/cases/cell_growth.
 
+A kind follows the name alone. At the top's routing stage the setup repair,
+which runs after the first slew repair, inserted 1,615 buffers (route.log)
+under the slew repair's names, 1,246 load_slew and 369 max_length, numbered
+28325 to 29939. They are counted below as slew and length repair.
+
 Growth by kind
 --------------
 
@@ -55,28 +65,30 @@ The design column counts four banks and the top.
 Kind                           Bank (each)  Top      Design    Share of growth
 =============================  ===========  =======  ========  ===============
 synthesized                    25,477       17,278   119,186
-hold repair                    +5,372       +9,865   +31,353   54.0%
-placement buffers              +1,718       +5,597   +12,469   21.5%
-slew and length repair         +9           +6,928   +6,964    12.0%
-clock tree, bank clock delay   +508         +433     +2,465    4.2%
-port buffers                   +329         +1,146   +2,462    4.2%
-setup repair                   +482         +450     +2,378    4.1%
-tie cells                      +23          +773     +865      1.5%
-bank crossings                 .            +141     +141      0.2%
-synthesized cells removed      -229         -111     -1,027    -1.8%
-routed, without taps and fill  33,689       42,500   177,256
-cell area (um2)                5,693.6      5,249.1  28,023.5
+hold repair                    +5,372       +9,948   +31,436   52.5%
+placement buffers              +1,718       +5,645   +12,517   20.9%
+slew and length repair         +9           +8,613   +8,649    14.5%
+clock tree, bank clock delay   +508         +434     +2,466    4.1%
+port buffers                   +329         +1,146   +2,462    4.1%
+setup repair                   +482         +452     +2,380    4.0%
+tie cells                      +23          +773     +865      1.4%
+bank crossings                 .            +144     +144      0.2%
+synthesized cells removed      -229         -175     -1,091    -1.8%
+routed, without taps and fill  33,689       44,258   179,014
+cell area (um2)                5,693.6      5,439.8  28,214.2
 =============================  ===========  =======  ========  ===============
 
-The cell area grew from 20,037.9 um2 to 28,023.5 um2. Of the 7,985.6 um2,
-hold repair takes 2,568.3 um2 and the scan flops, which are 25% larger than
+The cell area grew from 20,037.9 um2 to 28,214.2 um2. Of the 8,176.3 um2,
+hold repair takes 2,607.6 um2 and the scan flops, which are 25% larger than
 the plain ones, take 2,714.7 um2. The banks' 2,708 taps and the top's 9,163
 (1,318 of them in the short rows of the channels) add 19,995 cells more.
 
 The tables below are those of build/growth/llc_bank.txt and
-build/growth/ordesa_llc.txt. Area um2 is the area of the cells added, less
-the area removed, plus the change of the resized cells. Vt only counts the
-resized cells that kept their size and changed their threshold voltage.
+build/growth/ordesa_llc.txt, which ``make cell-growth`` wrote in the ``make
+signoff`` run of commit d486e71 from the layouts of commit 9efee14. Area um2
+is the area of the cells added, less the area removed, plus the change of
+the resized cells. Vt only counts the resized cells that kept their size
+and changed their threshold voltage.
 
 Bank
 ----
@@ -164,22 +176,23 @@ place      tie cells                     773        .        .        .      33.
 place      bank crossings                141        .        .        .      37.0
 place      slew and length repair        689        .        .        .      76.4
 place      setup repair                  204        .        .        .      16.1
-cts        synthesized logic               .      106    1,726      900     -18.6
-cts        placement buffers               .      466    3,019      548     -78.0
+cts        synthesized logic               .      166    1,690      831     -24.7
+cts        placement buffers               .      474    2,950      486     -77.9
 cts        port buffers                1,146        .        .        .      83.5
-cts        bank crossings                  .        .        6        .      -0.3
+cts        bank crossings                  .        .        7        .      -0.6
 cts        clock tree                    423        .        .        .      70.9
-cts        bank clock delay               10        .        .        .       0.7
-cts        slew and length repair         87       57      428       38       3.5
-cts        setup repair                  241       44       62        7      20.0
-cts        hold repair                 7,137        .        .        .     624.8
-route      synthesized logic               .        .    1,752    1,187       4.8
-route      placement buffers               .       56    2,632      856       2.9
-route      bank crossings                  .        .        5        .       0.1
-route      slew and length repair      6,212        3      294       88     529.7
-route      setup repair                   50        1       94       32       4.0
-route      hold repair                 2,730        2      154        1     213.0
-final      fill                    1,585,287        .        .        .  46,064.5
+cts        bank clock delay               11        .        .        .       0.8
+cts        slew and length repair         97       60      424       34       3.4
+cts        setup repair                  289       45       59        6      24.2
+cts        hold repair                 7,136        .        .        .     624.5
+route      synthesized logic               .        4    1,330      796       1.2
+route      placement buffers               .        .    3,204      961      12.0
+route      bank crossings                  3        .        6        .       1.2
+route      bank clock delay                .        .        4        4         .
+route      slew and length repair      7,887        .      377       95     680.1
+route      setup repair                    5        1       88       31       0.5
+route      hold repair                 2,812        .      740        1     252.6
+final      fill                    1,578,968        .        .        .  45,873.8
 =========  ======================  =========  =======  =======  =======  ========
 
 Cells by kind in the routed layout, against synthesis:
@@ -188,20 +201,20 @@ Cells by kind in the routed layout, against synthesis:
 Kind                             Cells   Growth  Area um2  Growth um2
 ===========================  =========  =======  ========  ==========
 synthesis                       17,278        .   2,625.9           .
-synthesized logic               17,167     -106   2,995.4       +13.2
+synthesized logic               17,103     -170   2,985.8        +3.5
 scan (4,893 swaps)                   .       -5         .      +356.3
-placement buffers                5,597   +5,597     540.2      +540.2
+placement buffers                5,645   +5,645     549.4      +549.4
 tie cells                          773     +773      33.8       +33.8
 port buffers                     1,146   +1,146      83.5       +83.5
-bank crossings                     141     +141      36.8       +36.8
+bank crossings                     144     +144      37.7       +37.7
 clock tree                         423     +423      70.9       +70.9
-bank clock delay                    10      +10       0.7        +0.7
-slew and length repair           6,928   +6,928     609.7      +609.7
-setup repair                       450     +450      40.1       +40.1
-hold repair                      9,865   +9,865     837.9      +837.9
-final without taps and fill     42,500  +25,222   5,249.1    +2,623.2
+bank clock delay                    11      +11       0.8        +0.8
+slew and length repair           8,613   +8,613     759.9      +759.9
+setup repair                       452     +452      40.8       +40.8
+hold repair                      9,948   +9,948     877.2      +877.2
+final without taps and fill     44,258  +26,980   5,439.8    +2,813.9
 taps                             9,163        .     267.2           .
-fill                         1,585,287        .  46,064.5           .
+fill                         1,578,968        .  45,873.8           .
 ===========================  =========  =======  ========  ==========
 
 Hold repair cells by where their chain starts and ends:
@@ -209,21 +222,21 @@ Hold repair cells by where their chain starts and ends:
 ===============  ========================  =====  =====
 Chain starts at  Chain ends on             Cells  Share
 ===============  ========================  =====  =====
-logic            fakeregfile_64x64 input   3,049    31%
-input port       flop D                    2,364    24%
-flop             logic                     1,250    13%
-flop             flop SI                   1,071    11%
-input port       logic                       822     8%
-input port       fakeregfile_128x64 input    614     6%
-logic            flop D                      246     2%
-flop             fakeregfile_128x64 input    197     2%
-logic            logic                        66     1%
-llc_bank output  flop D                       56     1%
-flop             fakeregfile_64x64 input      52     1%
-logic            fakeregfile_128x64 input     39     0%
+logic            fakeregfile_64x64 input   3,103    31%
+input port       flop D                    2,311    23%
+flop             logic                     1,241    12%
+flop             flop SI                   1,057    11%
+input port       logic                       823     8%
+input port       fakeregfile_128x64 input    590     6%
+flop             fakeregfile_128x64 input    235     2%
+logic            flop D                      230     2%
+llc_bank output  flop D                      178     2%
+logic            logic                        68     1%
+flop             fakeregfile_64x64 input      57     1%
+logic            fakeregfile_128x64 input     27     0%
 flop             flop D                       16     0%
-llc_bank output  logic                        16     0%
-input port       flop SI                       7     0%
+llc_bank output  logic                         7     0%
+input port       flop SI                       5     0%
 ===============  ========================  =====  =====
 
 What each kind is for
@@ -238,32 +251,35 @@ Hold is repaired at the fast corner, where fast flops meet the SRAMs' and
 register files' typical-only hold of 50 ps, whose delays are also taken 10%
 early. In the bank, 2,361 hold cells (44%) lengthen the scan chains' paths
 into the flops' SI pins, which the shift mode needs as much as the
-functional mode, and 1,611 (30%) the paths into the SRAMs. In the top, 3,951
-(40%) stand in front of the register files, 614 of them behind input ports,
-and 3,193 more (32%) behind the other input ports, whose minimum input delay
+functional mode, and 1,611 (30%) the paths into the SRAMs. In the top, 4,012
+(40%) stand in front of the register files, 590 of them behind input ports,
+and 3,139 more (32%) behind the other input ports, whose minimum input delay
 is 0 ps at the registers' mean clock arrival. The repair aims at 15 ps over
 the 8 ps hold uncertainty, and sign-off read +10.9 ps on the bank and
-+15.0 ps on the top, so the margin is needed.
++13.9 ps on the top at the fast corner, so the margin is needed.
 
 Timing-driven global placement buffers the long nets as it places, by 3.9%
 of the bank's cell area and 29.6% of the top's. These are the crossbars',
 ports' and memory side's nets, up to several hundred microns long in the
 top, which is sized by its wiring. The setup repairs that followed took out
 the buffers that did not pay (2,190 within the top's placement stage, then
-466 at the tree stage and 56 at routing), and the 1,718 and 5,597 that are
+474 at the tree stage and none at routing), and the 1,718 and 5,645 that are
 left are kept.
 
 The plan puts one buffer on every switching port, which the sign-off's
 electrical check also asks for: 329 in the bank and 1,146 in the top. The
 clock trees hold 499 buffers in the bank, with 9 more, one beside each
 SRAM's clock pin, and 407 in the top, with 16 in front of the register
-files. The 10 bank clock delay buffers centre the banks' registers on the
-top's. The 141 bank crossing cells are the 132 fill data splitters under
-u_bank3 and the 9 strong drivers and repeaters of nets that cross a bank,
-which the first global route and the slew limit called for
-(top_first_global_route.rst). Setup repair adds 482 and 450 cells. The repairs also
-resize cells, 4,945 at the bank's tree stage, 3,775 of them only in
-threshold voltage.
+files. The 11 bank clock delay buffers centre the banks' registers on the
+top's, and the routing stage changes the threshold voltage of 4 of them
+(runs/clock_balance.rst). The 144 bank crossing cells are the 132 fill data
+splitters under u_bank3 and 12 strong drivers and repeaters of nets that
+cross a bank. Placement put in 9 of them, which the first global route and
+the slew limit called for (top_first_global_route.rst), and the routing
+stage 3 more, on nets that crossed a bank when it started. Setup repair adds
+482 and 452 cells, and 1,615 more in the top that are counted as slew and
+length repair. The repairs also resize cells, 4,945 at the bank's tree
+stage, 3,775 of them only in threshold voltage.
 
 Scan adds no cells. The 8,092 and 4,893 flops are swapped for scan flops
 in place, and stitching removes the 4 and 5 buffers that drove the scan
@@ -278,20 +294,21 @@ timing, so they are left as they are.
 What is not needed
 ------------------
 
-Of the top's 6,928 slew and length repair cells, 6,212 are added at
-routing, and about 6,000 of them answer no limit. The routing stage's first
-slew repair, with its 15% slew margin, found 668 slew violations and 265 long
-wires, and also 5,766 nets whose edges it sharpened against crosstalk noise, a
-cure that the layout tool applies in a design with hardened blocks. It
-added 5,808 buffers on 5,675 nets. Sign-off checks slew, capacitance and
-fanout against Liberty's and the SDC's limits, and has no noise check, so
-these cures serve no target. The bank's routing repair made none.
+Of the top's 8,613 slew and length repair cells, 7,887 are added at routing.
+Setup repair made 1,615 of them, and about 6,000 answer no limit. The
+routing stage's first slew repair, with its 15% slew margin, found 634 slew
+violations and 266 long wires, and also 5,775 nets whose edges it sharpened
+against crosstalk noise, a cure that the layout tool applies in a design
+with hardened blocks. It added 5,825 buffers on 5,688 nets. Sign-off checks
+slew, capacitance and fanout against Liberty's and the SDC's limits, and has
+no noise check, so these cures serve no target. The bank's routing repair
+made none.
 
 To show it, the top's routing and finish stages were run again, in a scratch
-folder on two threads instead of four, from the tree stage's database of
-these layouts, with the layout tool's noise cures turned off and nothing
-else changed. The first slew repair then found 53 slew violations and added
-25 buffers.
+folder on two threads instead of four, from the tree stage's database of the
+layouts of commit cf7823d, with the layout tool's noise cures turned off and
+nothing else changed. The first slew repair then found 53 slew violations
+and added 25 buffers.
 
 ====================================================  ========  ========
 Top, final stage, extracted                           Flow      Trial
@@ -326,8 +343,10 @@ stage's repair aims at, so the flow keeps them.
 What was not checked
 --------------------
 
-Sign-off was not run for this record, on the flow's layouts or on the trial,
-so the trial's slew, hold and IR drop at sign-off are not known. The counts
-do not tell which repair resized a cell, only the stage. Which of the top's
-routing-stage slew buffers are noise cures rests on the trial, not on their
-names.
+The hold figures above are those of the ``make signoff`` run of commit
+d486e71, whose slack check passed on both levels. The top's run had not
+finished its other checks when this record was written. Sign-off was not run
+on the trials, so their slew, hold and IR drop at sign-off are not known.
+The counts do not tell which repair resized a cell, only the stage. Which of
+the top's routing-stage slew buffers are noise cures rests on the trial, not
+on their names.
