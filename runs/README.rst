@@ -155,3 +155,53 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
      - 80
      - 0
      - 381.19 x 527.85
+   * - bank GDS with the memories' pins (memory_pins_in_bank_gds.rst)
+     - 0755e2c, make signoff 2e6b95f
+     - llc_bank
+     - GDS and whole sign-off, stopped after drc FAIL (M4.S.2, M4.W.5)
+     - +22.6
+     - 0
+     - +14.1
+     - 13
+     - 0
+     - 119.66 x 177.93
+   * - top with the banks centred on its clock (clock_balance.rst)
+     - 9efee14, make signoff d486e71
+     - ordesa_llc
+     - GDS and whole sign-off, FAIL (record), drc open
+     - +33.8
+     - 0
+     - +15.2
+     - 103
+     - 0
+     - 381.19 x 527.85
+   * - bank in the make signoff run (make_signoff.rst)
+     - make signoff d486e71
+     - llc_bank
+     - GDS and whole sign-off, PASS
+     - +22.6
+     - 0
+     - +14.1
+     - 13
+     - 0
+     - 119.66 x 177.93
+   * - bank 900 MHz ECO (eco_llc_bank.rst)
+     - a1e906a
+     - llc_bank
+     - ECO round, no change; sign-off at 1.111 ns, OPEN (frozen, goals)
+     - +21.5
+     - 0
+     - +14.1
+     - not rerouted
+     - 0
+     - 119.66 x 177.93
+   * - top 900 MHz ECO (eco_llc_bank.rst)
+     - a1e906a
+     - ordesa_llc
+     - ECO round, no change; sign-off timing checks only at 1.111 ns
+     - +32.7
+     - 0
+     - +15.2
+     - not rerouted
+     - 0
+     - 381.19 x 527.85

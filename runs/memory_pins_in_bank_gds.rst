@@ -27,7 +27,8 @@ bank whole in the ``make signoff`` run of commit 2e6b95f and the top's drc
 alone on the same build. The top's drc was stopped after 216 of its 414
 windows, to leave the machine to the ``make signoff`` run of commit d486e71,
 so its figures after the change are those of the first 216 windows, against
-the whole of the run at commit a5db708 before it.
+all 414 of the run at commit a5db708 before it. The command reads 414 of the
+top's 2,067 windows in every run, so all these counts are of that sample.
 
 .. list-table::
    :header-rows: 1

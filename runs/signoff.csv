@@ -35,7 +35,7 @@ ordesa_llc,bench_accesses_per_kcycle,4000
 ordesa_llc,bench_hit_latency,8
 ordesa_llc,bench_miss_bound,10213
 ordesa_llc,bench_miss_latency,544
-ordesa_llc,cell_area_um2,5249.08
+ordesa_llc,cell_area_um2,5439.77
 ordesa_llc,core_area_um2,199250
 ordesa_llc,die_area_um2,201209
 ordesa_llc,excepted_endpoints,584
