@@ -121,7 +121,12 @@ GDS (runs/memory_pins_in_bank_gds.rst). The record failed because the new
 clock stage of commit 9efee14 left the top with 1,758 more cells than the
 layout whose figures were recorded. After the run, ``signoff run
 signoff/ordesa_llc.toml --only placement --record`` on the same build
-renewed the figure (5,439.77 um2), and runs/signoff.csv holds it.
+renewed the figure (5,439.77 um2), and runs/signoff.csv holds it. A run of
+``--only placement,record`` on the same build then passed record (4 of 4
+figures within their tolerance)::
+
+  PASS  placement    4 of 4 items passed, 202 s
+  PASS  record       4 of 4 items passed, 0 s
 
 Not run here
 ------------
