@@ -75,10 +75,34 @@ an idle machine the total should come down to about the bank's function
 run alone, 793 s at 6 cores. That figure is an estimate and was not
 measured.
 
+Idle machine
+------------
+
+.ci/run was run once more on a clean clone of commit 5b6abcc with an empty
+HOME, on the machine with no other run (load 0.67 at the start). make ci
+passed in 783 s, 13 minutes:
+
+===================  ========
+Step                 Time (s)
+===================  ========
+lock                 1
+docs                 3
+reference-model      0
+xcheck               1
+ci-llc_bank          67
+scan-shift-llc_bank  3
+targets              8
+early                352
+function-ordesa_llc  725
+function-llc_bank    783
+===================  ========
+
+The bank's function run sets the time, and the lane of the other steps ends
+about seven minutes before it.
+
 Not measured
 ------------
 
-- The new CI on an idle machine.
 - The lock check found no locked copy beside a clone and compared nothing
   (N/A) in every run, as in the last CI run before this change.
 - The summary file of the steps is now emptied at the start instead of
