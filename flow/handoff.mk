@@ -138,12 +138,15 @@ handoff-eco: $(HANDOFF_900_COPY_FILES) $(foreach pair,$(HANDOFF_900_SDC),$(call 
 	$(call handoff_manifest,$(HANDOFF_900),900 MHz,$(HANDOFF_900_PERIOD),$(HANDOFF_900_COPIES) $(HANDOFF_900_SDC),$(HANDOFF_900_REPORTS),$(HANDOFF_900_NOTES))
 
 # Show the manifest failing on a missing file, a file it does not list,
-# reports that can't be read and a folder outside any checkout, and writing
-# "not run" for a missing report
+# reports that can't be read, an SDC of the other revision, an SDC without
+# core_clk and a folder outside any checkout, and writing "not run" for a
+# missing report
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_BAD := $(HANDOFF_ROOT)/bad_input
 HANDOFF_CASE = python3 scripts/write_manifest.py --out $(HANDOFF_BAD)/MANIFEST.txt --root $(HANDOFF_CASES)/views \
   --revision "870 MHz" --period-ps 1149
+HANDOFF_CASE_900 = python3 scripts/write_manifest.py --out $(HANDOFF_BAD)/MANIFEST.txt --root $(HANDOFF_CASES)/views \
+  --revision "900 MHz" --period-ps 1111
 HANDOFF_CASE_FILES := --file llc_bank/llc_bank.v=final.v --file llc_bank/llc_bank.func.sdc=llc_bank.func.sdc
 
 handoff-bad-input:
@@ -169,6 +172,15 @@ handoff-bad-input:
 	  test $$status -eq 2 || { echo "expected exit 2, got $$status"; exit 1; }; \
 	  test ! -e $(HANDOFF_BAD)/MANIFEST.txt || { echo "a manifest was left behind"; exit 1; }; \
 	done
+	@echo "Listing the 870 MHz SDC in a 900 MHz set, which must fail on its period"
+	$(HANDOFF_CASE_900) --level llc_bank $(HANDOFF_CASES)/report_pass.json $(HANDOFF_CASE_FILES) \
+	  > $(HANDOFF_BAD)/other_revision.log; status=$$?; cat $(HANDOFF_BAD)/other_revision.log; \
+	  test $$status -eq 1 && grep -q "^FAIL period: llc_bank/llc_bank.func.sdc has core_clk at 1149 ps" $(HANDOFF_BAD)/other_revision.log \
+	  && test ! -e $(HANDOFF_BAD)/MANIFEST.txt
+	@echo "Listing an SDC without core_clk, which must be unreadable"
+	$(HANDOFF_CASE) --level llc_bank $(HANDOFF_CASES)/report_pass.json $(HANDOFF_CASE_FILES) \
+	  --root $(HANDOFF_CASES)/views_no_clock > $(HANDOFF_BAD)/no_clock.log; status=$$?; cat $(HANDOFF_BAD)/no_clock.log; \
+	  test $$status -eq 2 && grep -q "0 create_clock lines for core_clk" $(HANDOFF_BAD)/no_clock.log
 	@echo "Running outside a git checkout, without and with --commit"
 	GIT_DIR=$(HANDOFF_BAD)/no_checkout $(HANDOFF_CASE) --level llc_bank $(HANDOFF_CASES)/report_pass.json \
 	  $(HANDOFF_CASE_FILES); test $$? -eq 2

@@ -11,6 +11,8 @@ import subprocess
 import sys
 
 VERDICTS = ("PASS", "OPEN", "PARTIAL", "FAIL", "ERROR")
+CLOCK_LINE = re.compile(r"^create_clock\s+-name\s+core_clk\s+-period\s+([0-9.]+)\s", re.M)
+SETUP_LINE = re.compile(r"^set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+(?:\[get_clocks\s+\{?)?core_clk\b", re.M)
 
 
 class Unreadable(Exception):
@@ -91,12 +93,60 @@ def verdict_of(level, path, repo):
     return lines
 
 
+def sdc_clock(path):
+    """core_clk period and setup uncertainty of a written SDC, in ps"""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    periods = CLOCK_LINE.findall(text)
+    if len(periods) != 1:
+        raise Unreadable(f"{path} has {len(periods)} create_clock lines for core_clk, not one")
+    setups = SETUP_LINE.findall(text)
+    if len(setups) != 1:
+        raise Unreadable(f"{path} has {len(setups)} setup uncertainties for core_clk, not one")
+    return float(periods[0]), float(setups[0])
+
+
+def check_constraints(root, files, args):
+    """Hold each mode's SDC to the revision's core_clk period and setup uncertainty"""
+    expected = {"func": (args.period_ps, args.setup_uncertainty_ps),
+                "shift": (args.shift_period_ps, 0.03 * args.shift_period_ps)}
+    lines = {}
+    failures = 0
+    for level, pairs in files.items():
+        for path, _ in pairs:
+            if not path.endswith(".sdc"):
+                continue
+            mode = path.rsplit("/", 1)[1].split(".")[-2]
+            if mode not in expected:
+                raise Unreadable(f"{path} is no LEVEL.MODE.sdc for a mode of {', '.join(expected)}")
+            period, setup = sdc_clock(os.path.join(root, path))
+            want_period, want_setup = expected[mode]
+            print(f"Constraints {path}: core_clk period {period:g} ps, setup uncertainty {setup:g} ps", flush=True)
+            if abs(period - want_period) > 0.01:
+                print(f"FAIL period: {path} has core_clk at {period:g} ps, "
+                      f"and the {args.revision} revision's {mode} mode has {want_period:g} ps", flush=True)
+                failures += 1
+            if abs(setup - want_setup) > 0.01:
+                print(f"FAIL uncertainty: {path} has a setup uncertainty of {setup:g} ps on core_clk, "
+                      f"and the {args.revision} revision's {mode} mode has {want_setup:g} ps", flush=True)
+                failures += 1
+            lines.setdefault(level, []).append(
+                f"{path.rsplit('/', 1)[1]}: core_clk {period:g} ps, setup uncertainty {setup:g} ps")
+    return lines, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="manifest to write")
     parser.add_argument("--root", help="folder that holds the level folders; default: the manifest's")
     parser.add_argument("--revision", required=True, help="e.g. '870 MHz'")
     parser.add_argument("--period-ps", required=True, type=int, help="core_clk period of the revision")
+    parser.add_argument("--setup-uncertainty-ps", type=float, default=34.5,
+                        help="core_clk setup uncertainty of the revision in func mode")
+    parser.add_argument("--shift-period-ps", type=int, default=10000, help="core_clk period in shift mode")
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "REPORT"),
                         help="a level and its sign-off report.json")
     parser.add_argument("--file", action="append", required=True, metavar="PATH=SOURCE",
@@ -153,6 +203,15 @@ def main():
     if failures:
         return 1
 
+    # Read the clock of each SDC
+    try:
+        constraints, failures = check_constraints(root, files, args)
+    except Unreadable as error:
+        print(f"FAIL unreadable input: {error}", flush=True)
+        return 2
+    if failures:
+        return 1
+
     # Hash each file
     rows = {}
     for level in levels:
@@ -176,6 +235,8 @@ def main():
     for level in levels:
         text += ["", f"== {level}", "", f"Sign-off:  {verdicts[level][0]}"]
         text += [f"           {line}" for line in verdicts[level][1:]]
+        for line in constraints.get(level, []):
+            text.append(f"Clock:     {line}")
         for note in notes.get(level, []):
             text.append(f"Note:      {note}")
         text += ["", f"{'SHA-256':64}  {'Bytes':>{width}}  {'File':{path_width}}  Source"]

@@ -1,0 +1,2 @@
+module llc_bank;
+endmodule
