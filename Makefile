@@ -17,6 +17,7 @@ include flow/growth.mk
 
 LEVELS := llc_bank ordesa_llc
 SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_JOBS ?= 6
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 BANK_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS),faults
 CI_DIR := build/ci
@@ -135,24 +136,30 @@ nested-markers-bad-input:
 	@echo "Every bad input failed as expected"
 
 # Rebuild every level to GDS and sign it off
-# This runs outside CI, from a clean checkout. The sign-off runs go in one
-# lane, the top's after the bank's, because the top's levels check reads the
-# bank's verdict. The project's own checks run beside them in a second lane.
-# Each step runs even when one before it failed, with its output in
-# build/signoff/steps, and the summary names every failure.
-SIGNOFF_RUNS := signoff-llc_bank signoff-ordesa_llc ir-split nested-markers handoff \
-  eco-signoff-llc_bank eco-signoff-ordesa_llc handoff-eco
+# This runs outside CI, from a clean checkout, in three lanes. The first signs
+# off the 870 MHz revision and the second builds and signs off the 900 MHz
+# ECO, each the bank before the top, because the top's levels check reads the
+# bank's verdict. The third runs the project's own checks. A top-level run
+# held about 18 GB in its layout and deck checks, so the two can overlap on a
+# 48 GB machine. Each step runs even when one
+# before it failed, with its output in build/signoff/steps, and the summary
+# names every failure.
+SIGNOFF_RUNS := signoff-llc_bank signoff-ordesa_llc ir-split nested-markers handoff
+ECO_SIGNOFF_RUNS := eco-views eco-signoff-llc_bank eco-signoff-ordesa_llc handoff-eco
 SIGNOFF_CHECKS := power-sources-current scan-shift-llc_bank scan-shift-ordesa_llc scan-shift-bad xcheck xcheck-bad \
   flat-timing flat-timing-bad-input targets targets-ordesa_llc cell-growth cell-growth-bad-input handoff-bad-input \
-  eco-count flat-timing-eco
+  wait-for-eco-views eco-count flat-timing-eco
 SIGNOFF_STEP_LOGS := build/signoff/steps
 .PHONY: signoff signoff-llc_bank signoff-ordesa_llc power-sources-current views
 
+# Run the steps of one lane, $(1), with the sign-off cores $(2), and mark
+# each step done
 define signoff_lane
 for step in $(1); do \
   start=$$(date +%s); \
-  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_STEP_LOGS)/$$step.log 2>&1; then verdict=passed; \
+  if $(MAKE) --no-print-directory SIGNOFF_JOBS=$(2) $$step > $(SIGNOFF_STEP_LOGS)/$$step.log 2>&1; then verdict=passed; \
   else verdict=failed; echo $$step >> $(SIGNOFF_STEP_LOGS)/failed; fi; \
+  touch $(SIGNOFF_STEP_LOGS)/$$step.done; \
   echo "signoff: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
 done
 endef
@@ -160,10 +167,19 @@ endef
 signoff: views
 	@rm -rf $(SIGNOFF_STEP_LOGS)
 	@mkdir -p $(SIGNOFF_STEP_LOGS)
-	@{ $(call signoff_lane,$(SIGNOFF_RUNS)); } & { $(call signoff_lane,$(SIGNOFF_CHECKS)); } & wait
+	@{ $(call signoff_lane,$(SIGNOFF_RUNS),$(SIGNOFF_JOBS)); } & \
+	  { $(call signoff_lane,$(ECO_SIGNOFF_RUNS),$(ECO_SIGNOFF_JOBS)); } & \
+	  { $(call signoff_lane,$(SIGNOFF_CHECKS),$(SIGNOFF_JOBS)); } & wait
 	@if [ -s $(SIGNOFF_STEP_LOGS)/failed ]; then \
 	  echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_STEP_LOGS)/failed)"; exit 1; fi
 	@echo "signoff: every step passed"
+
+# Wait in one lane for a step of another, so that the ECO's layouts are
+# built by one make at a time
+wait-for-%:
+	@echo "Waiting for $*"
+	@while [ ! -e $(SIGNOFF_STEP_LOGS)/$*.done ]; do sleep 20; done
+	@if grep -qx "$*" $(SIGNOFF_STEP_LOGS)/failed 2>/dev/null; then echo "$* failed"; else echo "$* passed"; fi
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 views: final-llc_bank views-llc_bank final-ordesa_llc views-ordesa_llc picture-llc_bank picture-ordesa_llc

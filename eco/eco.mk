@@ -27,10 +27,12 @@ ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_
 BANK_ECO_ENV = $(ECO_ENV) ECO_LEVEL=llc_bank ECO_DIR=$(BANK_ECO) ECO_TOP_LAYER=M6
 TOP_ECO_ENV = $(ECO_ENV) ECO_LEVEL=ordesa_llc ECO_DIR=$(TOP_ECO) ECO_TOP_LAYER=M7 BANK_VIEWS=$(BANK_ECO_VIEWS)
 
-.PHONY: eco eco-llc_bank eco-ordesa_llc eco-views-llc_bank eco-views-ordesa_llc eco-timing-llc_bank \
+.PHONY: eco eco-views eco-llc_bank eco-ordesa_llc eco-views-llc_bank eco-views-ordesa_llc eco-timing-llc_bank \
   eco-timing-ordesa_llc eco-signoff-llc_bank eco-signoff-ordesa_llc eco-count eco-count-bad-input
 
+# The top's sign-off reads the bank's report, so the bank's run goes first
 eco: eco-signoff-llc_bank eco-signoff-ordesa_llc eco-count
+.NOTPARALLEL: eco
 
 eco-llc_bank: $(BANK_ECO)/final.gds
 eco-ordesa_llc: $(TOP_ECO)/final.gds
@@ -114,6 +116,7 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(BANK_ECO)/final.gds $(BANK_ECO_VIEW
 
 # Views of the ECO layouts at 900 MHz: LEF, netlist, SPEF and a timing view
 # per corner, each corner in a session of its own, by the 870 MHz view scripts
+eco-views: eco-views-llc_bank eco-views-ordesa_llc
 eco-views-llc_bank: $(BANK_ECO_VIEW_FILES) $(BANK_ECO)/final.gds
 eco-views-ordesa_llc: $(TOP_ECO_VIEW_FILES) $(TOP_ECO)/final.gds
 
@@ -170,7 +173,7 @@ eco-signoff-llc_bank: eco-views-llc_bank eco-timing-llc_bank
 	signoff run signoff/llc_bank_eco.toml -j $(SIGNOFF_JOBS) --out $(BANK_ECO)/signoff | tee $(BANK_ECO)/signoff.log
 	@grep -q "^SIGNOFF PASS" $(BANK_ECO)/signoff.log
 
-eco-signoff-ordesa_llc: eco-views-ordesa_llc eco-timing-ordesa_llc eco-signoff-llc_bank
+eco-signoff-ordesa_llc: eco-views-ordesa_llc eco-timing-ordesa_llc
 	signoff run signoff/ordesa_llc_eco.toml -j $(SIGNOFF_JOBS) --out $(TOP_ECO)/signoff | tee $(TOP_ECO)/signoff.log
 	@grep -q "^SIGNOFF PASS" $(TOP_ECO)/signoff.log
 
