@@ -239,7 +239,40 @@ Delivered views
 Both revisions are delivered at both levels. ``make handoff`` collects the
 870 MHz set into build/handoff/870, and ``make handoff-eco`` the 900 MHz set
 into build/handoff/900. Each set has a MANIFEST.txt that names the commit,
-the revision, each level's sign-off verdict and the SHA-256 of every file.
+the revision, each level's sign-off verdict, each SDC's core_clk period and
+setup uncertainty, and the SHA-256 of every file. The manifest is not
+written when an SDC's core_clk period or setup uncertainty is not that of
+its revision and mode.
+
+The SDC files of each set give these clocks, at both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Set and mode
+     - core_clk period
+     - core_clk setup uncertainty
+     - mem_clk period (top only)
+   * - 870 MHz, func
+     - 1.149 ns
+     - 34.5 ps
+     - 1.25 ns
+   * - 900 MHz, func
+     - 1.111 ns
+     - 34.5 ps
+     - 1.25 ns
+   * - either set, shift
+     - 10 ns
+     - 300 ps
+     - 10 ns
+
+Hold uncertainty is 8 ps on both clocks in every set. The port budgets are
+the same in both sets, as the source SDC states them. In func mode the top
+gives 500 ps at the requester ports, 450 ps at the AXI port and 20% of the
+period at the scan ports, and the bank gives 65% of the period outside it at
+every port (746.9 ps at 1.149 ns and 722.2 ps at 1.111 ns). In shift mode
+every port has 20% of the 10 ns period.
 
 .. list-table::
    :header-rows: 1
