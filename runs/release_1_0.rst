@@ -1,0 +1,299 @@
+Release 1.0: make signoff and the release runs
+==============================================
+
+The release 1.0 candidate is commit 5af1b66. ``make signoff`` was run once, as one
+command, on a clean clone of that commit, with an empty build folder and an
+empty HOME. It judged both levels of both revisions: the 870 MHz layouts and
+the 900 MHz ECO, each with its whole sign-off, and every project check with
+its bad-input step. It ran in three lanes at SIGNOFF_JOBS = 8 for the
+870 MHz sign-offs and 6 for the ECO's, after ``make views`` had rebuilt both
+levels to GDS in 9 minutes. The run started at 23:30 UTC and took
+4 hours 30 minutes (16,217 s).
+
+The layouts came out as those of commit d486e71 (runs/make_signoff.rst):
+the same cell counts, wire length, slack, IR drop and power, the same 5,181
+DRC markers inside the banks' memories, and pictures equal byte for byte to
+the committed ones. The lock check compared the limits and passed at every
+level.
+
+The run's own verdict is ``failed``. Three of its steps run the sign-off
+command and count only SIGNOFF PASS. Two of them, the top at 870 MHz and the
+bank's ECO, end in SIGNOFF OPEN on their tool rows alone (below). The third,
+the top's ECO, ends in SIGNOFF FAIL on its record, which is no tool row:
+
+::
+
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for ordesa_llc_eco: run once with --record, and commit it
+  SIGNOFF FAIL ordesa_llc_eco (not signed off): 26 passed; failed: record; open: frozen, drc, levels, goals; not applicable: antenna, rebuilt, faults
+
+The top's ECO had never had a whole run before this one, so its figures had
+never been recorded. The bank's ECO figures were recorded by its run of
+commit a1e906a. This is the next work: record the top's ECO figures with
+``--record`` from a run on this build, commit runs/signoff.csv, and run
+``make signoff`` again. Every other step passed.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Step
+     - Lane
+     - Time (s)
+     - Result
+   * - views
+     - before the lanes
+     - 543
+     - both levels synthesized, laid out and streamed to GDS, with views
+       and pictures
+   * - signoff-llc_bank
+     - 870 MHz
+     - 3,026
+     - SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna,
+       rebuilt, levels
+   * - signoff-ordesa_llc
+     - 870 MHz
+     - 9,865
+     - SIGNOFF OPEN ordesa_llc: 29 passed; open: drc (two tool rows); not
+       applicable: frozen, antenna, rebuilt, faults
+   * - ir-split
+     - 870 MHz
+     - 0
+     - passed: VDD 0.649% + 1.316% = 1.965% and VSS 0.514% + 1.414% =
+       1.928%, against 3% per rail
+   * - nested-markers
+     - 870 MHz
+     - 10
+     - passed: all 5,181 markers (M4.W.3 5,145, M4.S.2 36) lie inside a
+       bank's memory macro
+   * - handoff
+     - 870 MHz
+     - 66
+     - passed: the 870 MHz set, its SDC at 1,149 ps (func) and 10 ns
+       (shift) with 34.5 and 300 ps of setup uncertainty
+   * - eco-views
+     - ECO
+     - 219
+     - both levels' ECO rounds on copies of the routed databases, their
+       GDS and views
+   * - eco-signoff-llc_bank
+     - ECO
+     - 3,078
+     - SIGNOFF OPEN llc_bank_eco: 28 passed; open: frozen, goals (tool
+       rows); not applicable: antenna, rebuilt, levels, faults
+   * - eco-signoff-ordesa_llc
+     - ECO
+     - 12,311
+     - SIGNOFF FAIL ordesa_llc_eco: 26 passed; failed: record; open: frozen,
+       drc, goals (tool rows), levels; not applicable: antenna, rebuilt,
+       faults
+   * - handoff-eco
+     - ECO
+     - 66
+     - passed: the 900 MHz set, its SDC at 1,111 ps (func) and 10 ns (shift)
+       with 34.5 and 300 ps of setup uncertainty
+   * - power-sources-current
+     - checks
+     - 4
+     - passed: the committed feed points match the top's floorplan
+   * - scan-shift-llc_bank, scan-shift-ordesa_llc, scan-shift-bad
+     - checks
+     - 2, 5, 11
+     - passed: 4 chains of 2,023 flops in the bank and all 21 chains of the
+       top, each shifted through; a missing report, a dropped flop and two
+       swapped SI pins each failed
+   * - xcheck, xcheck-bad
+     - checks
+     - 0, 1
+     - passed: no control output unknown after both resets, and each run
+       with one reset left out failed
+   * - flat-timing, flat-timing-bad-input
+     - checks
+     - 3,216, 102
+     - passed at 1.149 ns (below); a wrong SPEF, a cut netlist and a SPEF
+       with six nets cut out each failed
+   * - targets, targets-ordesa_llc
+     - checks
+     - 12, 6
+     - passed: 9 target checks of the placed bank, 18 of the top, the IR
+       split of the limits, and the bad inputs of the target, IR split,
+       nested marker and ECO count checks
+   * - cell-growth, cell-growth-bad-input
+     - checks
+     - 49, 2
+     - passed: bank 25,477 to 33,689 cells, top 17,278 to 44,258, without
+       taps and fill
+   * - handoff-bad-input
+     - checks
+     - 8
+     - passed: a missing file, a file left out of the list, unreadable
+       reports, the 870 MHz SDC in a 900 MHz set and an SDC without
+       core_clk each failed
+   * - eco-count
+     - checks
+     - 129
+     - passed: 0 cells added, removed, resized or moved, of 36,406 in the
+       bank and 53,437 at the top (0.00%), with macros, outline, pins, grid
+       and clock tree unchanged
+   * - flat-timing-eco
+     - checks
+     - 3,534
+     - passed at 1.111 ns (below)
+
+Flat timing
+-----------
+
+Both layouts read together, each bank through its own SPEF, in ps::
+
+  Revision  Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS
+  870 MHz   func   slow         62.3        0.0       35.2        0.0
+  870 MHz   func   fast        326.4        0.0       14.1        0.0
+  870 MHz   shift  slow       7014.1        0.0       35.2        0.0
+  870 MHz   shift  fast       7361.9        0.0       14.1        0.0
+  900 MHz   func   slow         24.3        0.0       35.2        0.0
+  900 MHz   func   fast        288.4        0.0       14.1        0.0
+  900 MHz   shift  slow       7014.1        0.0       35.2        0.0
+  900 MHz   shift  fast       7361.9        0.0       14.1        0.0
+
+Every net had parasitics, and 1,774 nets have a driver alone in both
+revisions.
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - llc_bank
+     - ordesa_llc
+     - llc_bank_eco
+     - ordesa_llc_eco
+   * - period
+     - 1.149 ns
+     - 1.149 ns
+     - 1.111 ns
+     - 1.111 ns
+   * - setup slack
+     - +66.8 ps
+     - +66.5 ps
+     - +28.8 ps
+     - +28.5 ps
+   * - hold slack
+     - +10.9 ps
+     - +13.9 ps
+     - +10.9 ps
+     - +13.9 ps
+   * - static IR drop
+     - 0.65%
+     - 1.41%
+     - 0.66%
+     - 1.45%
+   * - power on the workload
+     - 51.0 mW
+     - 284.9 mW
+     - 52.0 mW
+     - 290.6 mW
+   * - mutants caught, all and control
+     - 30 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+   * - record
+     - 18 of 18 within 2%
+     - 19 of 19 within 2%
+     - 18 of 18 within 2%
+     - failed: no row
+
+The top's record passed on its cell area (5,439.8 um2), which the run of
+commit d486e71 had failed before the figure was renewed from the same
+layout.
+
+The IR split of the 900 MHz revision is not a step of ``make signoff``.
+Run by hand on the run's two ECO reports after it ended, the project's IR
+split check gives VDD 0.664% + 1.351% = 2.016% and VSS 0.526% + 1.452% =
+1.978%, within 3% per rail.
+
+Apart from the top's ECO record, the four configurations stay open only on
+the tool rows of signoff/pending:
+
+* ordesa_llc and ordesa_llc_eco, drc: 5,145 M4.W.3 and 36 M4.S.2 markers,
+  every one inside a bank's memory macro, whose pins the command does not
+  draw in the bank's GDS. ``make nested-markers`` stands in.
+* llc_bank_eco and ordesa_llc_eco, frozen: the ECO changed no cell, so the
+  ECO's DEF equals the start's and the command stops with "frozen.start is
+  the final layout itself". ``make eco-count`` stands in.
+* llc_bank_eco and ordesa_llc_eco, goals: the ECO share takes its counts
+  from the frozen check, so it has no figure. ``make eco-count`` stands in.
+* ordesa_llc_eco, levels: open, because the bank's ECO run says OPEN.
+
+The reasons of the two ordesa_llc_eco tool rows give 51,679 top cells, the
+count of a layout before the clock stage of commit 9efee14. The release's
+layout has 53,437, as eco-count gives above. The rows' keys and their
+cause are right, and the text is left as released.
+
+Hand-off sets
+-------------
+
+Both sets were written by the run, each with 22 files and a manifest that
+names commit 5af1b66 with a clean working tree. The manifests' verdict and
+clock lines::
+
+  870 MHz  llc_bank    Sign-off: PASS   func core_clk 1149 ps, 34.5 ps   shift 10000 ps, 300 ps
+  870 MHz  ordesa_llc  Sign-off: OPEN   func core_clk 1149 ps, 34.5 ps   shift 10000 ps, 300 ps
+  900 MHz  llc_bank    Sign-off: OPEN   func core_clk 1111 ps, 34.5 ps   shift 10000 ps, 300 ps
+  900 MHz  ordesa_llc  Sign-off: FAIL   func core_clk 1111 ps, 34.5 ps   shift 10000 ps, 300 ps
+
+Release runs
+------------
+
+``signoff run --release`` was run on the build of this run, from the clean
+clone of the release commit with the lock compared, each with its own
+--out. They ran beside the last hours of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Level
+     - Time (s)
+     - Verdict and the items that fail at the release bars
+   * - llc_bank
+     - 5,337
+     - SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna,
+       rebuilt, levels. The planted faults, mutants and deck ran as in the
+       ordinary run, and nothing failed.
+   * - ordesa_llc
+     - not finished
+     - Started at 01:48 UTC, beside the ``make signoff`` run. It had passed 23
+       checks, lock, mutants, gatesim, lvs and slack among them, with no
+       failure, and its drc had read 185 of 414 windows at 04:03 UTC. It was
+       stopped while its drc ran, before its drc, ir, routing and timing
+       checks had ended.
+   * - llc_bank_eco
+     - 3,389
+     - SIGNOFF FAIL llc_bank_eco: 28 passed; failed: frozen, goals; not
+       applicable: antenna, rebuilt, levels, faults. The two failures are
+       its tool rows, which the release bars do not allow to stay open
+       (frozen and eco_changed_pct both end in ERROR). Every other check
+       passed, record included.
+   * - ordesa_llc_eco
+     - not finished
+     - Started at 02:08 UTC and stopped at 03:05 UTC, after 11 checks had
+       passed, lock among them, and frozen had ended in ERROR on its tool
+       row. Four top-level
+       runs side by side had filled the 48 GB of memory and 18 GB of swap,
+       and it was stopped to let the ``make signoff`` run end.
+
+Machine
+-------
+
+The three lanes alone peaked at 42 GB of memory, with two top-level runs,
+a bank's release run and flat timing side by side. When the two top-level
+release runs joined them, memory reached 47.9 GB and a swap file took up to
+18 GB, which slowed every run: the 870 MHz top's whole run took 9,865 s,
+against 7,133 s in the run of commit d486e71.
