@@ -253,7 +253,7 @@ Release runs
 
 ``signoff run --release`` was run on the build of this run, from the clean
 clone of the release commit with the lock compared, each with its own
---out. They ran beside the last hours of ``make signoff``.
+--out. Three of them ran beside the last hours of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -268,12 +268,12 @@ clone of the release commit with the lock compared, each with its own
        rebuilt, levels. The planted faults, mutants and deck ran as in the
        ordinary run, and nothing failed.
    * - ordesa_llc
-     - not finished
-     - Started at 01:48 UTC, beside the ``make signoff`` run. It had passed 23
-       checks, lock, mutants, gatesim, lvs and slack among them, with no
-       failure, and its drc had read 185 of 414 windows at 04:03 UTC. It was
-       stopped while its drc ran, before its drc, ir, routing and timing
-       checks had ended.
+     - 11,078
+     - SIGNOFF FAIL ordesa_llc: 29 passed; failed: drc; not applicable:
+       frozen, antenna, rebuilt, faults. drc fails only on its two tool
+       rows, the same 5,145 M4.W.3 and 36 M4.S.2 markers inside the banks'
+       memories, which a release does not allow to stay open. Every other
+       check passed, record included.
    * - llc_bank_eco
      - 3,389
      - SIGNOFF FAIL llc_bank_eco: 28 passed; failed: frozen, goals; not
