@@ -13,6 +13,11 @@ PNR_RUN = $(PNR) -exit
 SIM := poppy
 SIM_RUN = $(SIM) sim --top $(SIM_TOP) --seed 1 $(SIM_FILES) $(SIM_PLUSARGS)
 
+# Flat timing across the hierarchy, from an OpenROAD Tcl script, in the layout
+# tool's timer; linked from Liberty alone, it says once that no LEF was read
+FLAT_RUN := $(PNR) -exit
+FLAT_TIMER_NOTICES := ^\[WARNING LPN-0068\] No LEF has been read\.
+
 # Equivalence, from a job file
 EQ := eqcheck
 EQ_RUN = $(EQ) --config
