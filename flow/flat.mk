@@ -3,7 +3,6 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLAT_DIR := build/flat
 FLAT_WORK := build/flatwork
-FLAT_RUN ?= sta -no_init -no_splash -threads 4 -exit
 FLAT_CASES := func_slow func_fast shift_slow shift_fast
 
 # Final netlists and parasitics of both levels
@@ -19,8 +18,10 @@ FLAT_SDC_DIR ?= constraints
 .PHONY: flat-timing flat-timing-bad-input $(FLAT_CASES:%=flat-timing-%)
 
 # Settings of one run: mode, corner, report folder and scratch folder
+# The timer's command and the notices it gives on a design without a layout
+# (FLAT_RUN, FLAT_TIMER_NOTICES) come from the tool settings.
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_DIR)/ordesa_llc.$(1).sdc FLAT_REPORT_DIR=$(3) \
-  FLAT_WORK_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD=$(CORE_PERIOD) \
+  FLAT_WORK_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD=$(CORE_PERIOD) FLAT_TIMER_NOTICES='$(FLAT_TIMER_NOTICES)' \
   TOP_FINAL_V=$(TOP_FINAL_V) TOP_SPEF=$(TOP_SPEF_$(2)) BANK_FINAL_V=$(BANK_FINAL_V) BANK_SPEF=$(BANK_SPEF_$(2))
 
 flat-timing: $(FLAT_CASES:%=flat-timing-%)
@@ -37,7 +38,8 @@ $(FLAT_CASES:%=flat-timing-%): flat-timing-%:
 	  $(FLAT_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$*.log; exit $${PIPESTATUS[0]}
 
 # Show the script failing on a top SPEF of the wrong block, a top netlist cut
-# in half and a bank SPEF with six nets cut out of the good one
+# in half, a bank SPEF with six nets cut out of the good one and constraints
+# that name a port the design does not have
 FLAT_BAD := $(FLAT_WORK)/bad
 flat-timing-bad-input:
 	@rm -rf $(FLAT_BAD)
@@ -50,7 +52,7 @@ flat-timing-bad-input:
 	head -c $$(( $$(stat -c %s $(TOP_FINAL_V)) / 2 )) $(TOP_FINAL_V) > $(FLAT_BAD)/ordesa_llc_cut.v
 	$(call flat_env,func,slow,$(FLAT_BAD),$(FLAT_BAD)) TOP_FINAL_V=$(FLAT_BAD)/ordesa_llc_cut.v \
 	  $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_BAD)/cut_netlist.log 2>&1; test $$? -eq 1
-	grep "FAIL netlists, .*syntax error" $(FLAT_BAD)/cut_netlist.log
+	grep "FAIL netlists, as copied to " $(FLAT_BAD)/cut_netlist.log
 	@echo "Flat timing with six nets missing from the bank's SPEF"
 	awk '/^\*D_NET/ { count++; skip = (count % 5000 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(BANK_SPEF_slow) > $(FLAT_BAD)/llc_bank_cut.spef
@@ -58,4 +60,12 @@ flat-timing-bad-input:
 	$(call flat_env,func,slow,$(FLAT_BAD),$(FLAT_BAD)) BANK_SPEF=$(FLAT_BAD)/llc_bank_cut.spef \
 	  $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_BAD)/missing_nets.log 2>&1; test $$? -eq 1
 	grep "FAIL nets without parasitics" $(FLAT_BAD)/missing_nets.log
-	@echo "All three bad inputs failed as expected"
+	@echo "Flat timing with constraints that name a port the design does not have"
+	mkdir -p $(FLAT_BAD)/sdc
+	cp $(FLAT_SDC_DIR)/ordesa_llc.sdc $(FLAT_BAD)/sdc/
+	{ cat $(FLAT_SDC_DIR)/ordesa_llc.func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } \
+	  > $(FLAT_BAD)/sdc/ordesa_llc.func.sdc
+	$(call flat_env,func,slow,$(FLAT_BAD),$(FLAT_BAD)) FLAT_SDC=$(FLAT_BAD)/sdc/ordesa_llc.func.sdc \
+	  $(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_BAD)/unknown_port.log 2>&1; test $$? -eq 1
+	grep "FAIL SDC $(FLAT_BAD)/sdc/ordesa_llc.func.sdc: [0-9]* warnings" $(FLAT_BAD)/unknown_port.log
+	@echo "All four bad inputs failed as expected"

@@ -35,8 +35,15 @@ set work_dir $::env(FLAT_WORK_DIR)/$run
 file mkdir $report_dir $work_dir
 file delete -force $report_dir/$run.rpt $report_dir/$run.row
 
+# Messages that the timer gives where it reads the design without a layout,
+# a regular expression from the environment, or none
+set ::timer_notices [expr {[info exists ::env(FLAT_TIMER_NOTICES)] && $::env(FLAT_TIMER_NOTICES) ne ""
+                           ? $::env(FLAT_TIMER_NOTICES) : {^$}}]
+
 # Run a command with its messages caught, keep them in a log and fail on an
 # error or on a warning that the pattern does not expect
+# A warning is any line that starts with "Warning" or "[WARNING", in any case,
+# so that both of the timer's message formats are caught.
 proc run_quiet {label log command {expected {^$}}} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $command} message]
@@ -47,13 +54,21 @@ proc run_quiet {label log command {expected {^$}}} {
   if {$failed} {
     fail "$label: $message"
   }
-  set warnings [regexp -all -line -inline {^Warning.*$} $text]
-  set unexpected [lsearch -all -inline -regexp -not $warnings $expected]
+  set warnings [regexp -all -line -inline -nocase {^\[?warning.*$} $text]
+  set unexpected {}
+  set matched 0
+  foreach warning $warnings {
+    if {[regexp -- $expected $warning]} {
+      incr matched
+    } elseif {![regexp -- $::timer_notices $warning]} {
+      lappend unexpected $warning
+    }
+  }
   if {[llength $unexpected]} {
     puts [join [lrange $unexpected 0 9] "\n"]
     fail "$label: [llength $unexpected] warnings, see $log"
   }
-  return [llength $warnings]
+  return $matched
 }
 
 # Name a path's launch pin, the register clock pin where its clock path ends
@@ -116,7 +131,7 @@ set liberty_warnings [run_quiet Liberty $work_dir/liberty.log {
   foreach path $liberty_files {
     read_liberty $path
   }
-} {^Warning 1212: .* timing group from output port\.$}]
+} {^(Warning 1212:|\[WARNING STA-1212\]) .* timing group from output port\.$}]
 progress "Liberty read, $liberty_warnings warnings on output-pin timing groups of the kit's cells"
 
 # Drop filler and tap instances, which have no pins and no timing view
@@ -259,7 +274,9 @@ foreach clock {core_clk mem_clk} {
     [dict size $arrivals] $mean $nearest [dict get $arrivals $nearest]]
 }
 
-# Read the mode's constraints as after the tree
+# Read the mode's constraints as after the tree, in place of the clocks made
+# above to find the reference registers
+delete_clock [all_clocks]
 set ::clock_tree_built 1
 set ::core_period $::env(CORE_PERIOD)
 progress "reading $sdc, core_clk at $::env(CORE_PERIOD) ps in func mode"
@@ -293,7 +310,7 @@ if {$mode eq "shift"} {
   run_quiet "clock gate enables" $work_dir/gate_enables.log {
     set_logic_dc $gate_enables
     sta::pin_sim_logic_value [lindex $gate_enables 0]
-  } {^Warning 1521: propagated logic value 1 differs from constraint value of X on pin .*/SE\.$}
+  } {^(Warning 1521:|\[WARNING STA-1521\]) propagated logic value 1 differs from constraint value of X on pin .*/SE\.$}
   progress "SE left free on $freed_enables clock gates, which scan_en holds at 1"
 }
 set expected_period [expr {$mode eq "shift" ? 10000 : $::env(CORE_PERIOD)}]
