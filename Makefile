@@ -16,8 +16,9 @@ include flow/flat.mk
 include flow/growth.mk
 
 LEVELS := llc_bank ordesa_llc
-SIGNOFF_JOBS ?= 8
-ECO_SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_JOBS ?= 7
+RELEASE_JOBS ?= 7
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 BANK_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS),faults
 CI_DIR := build/ci
@@ -193,6 +194,36 @@ signoff-ordesa_llc: final-ordesa_llc views-llc_bank
 	@mkdir -p build/signoff
 	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) | tee build/signoff/ordesa_llc.log
 	@grep -q "^SIGNOFF PASS" build/signoff/ordesa_llc.log
+
+# Judge every level of both revisions at the release bars, on the build that
+# make signoff left, each run with a folder of its own under build/release
+# Two lanes, one a revision, the bank before the top; the tops' runs overlap
+# as in make signoff. A level passes only on SIGNOFF PASS, and a release
+# allows no open item, so a level with a tool row fails here; the summary
+# names each level's verdict line.
+RELEASE_DIR := build/release
+RELEASE_LEVELS := llc_bank ordesa_llc
+RELEASE_ECO_LEVELS := llc_bank_eco ordesa_llc_eco
+.PHONY: release $(RELEASE_LEVELS:%=release-%) $(RELEASE_ECO_LEVELS:%=release-%)
+
+release: views eco-views
+	@rm -rf $(RELEASE_DIR)/steps
+	@mkdir -p $(RELEASE_DIR)/steps
+	@{ for level in $(RELEASE_LEVELS); do $(MAKE) --no-print-directory release-$$level \
+	    > $(RELEASE_DIR)/steps/$$level.log 2>&1 || echo $$level >> $(RELEASE_DIR)/steps/failed; done; } & \
+	  { for level in $(RELEASE_ECO_LEVELS); do $(MAKE) --no-print-directory release-$$level \
+	    > $(RELEASE_DIR)/steps/$$level.log 2>&1 || echo $$level >> $(RELEASE_DIR)/steps/failed; done; } & wait
+	@for level in $(RELEASE_LEVELS) $(RELEASE_ECO_LEVELS); do \
+	  grep -h "^SIGNOFF " $(RELEASE_DIR)/$$level.log 2>/dev/null || echo "$$level: no verdict"; done
+	@if [ -s $(RELEASE_DIR)/steps/failed ]; then \
+	  echo "release: not passed: $$(tr '\n' ' ' < $(RELEASE_DIR)/steps/failed)"; exit 1; fi
+	@echo "release: every level passed"
+
+$(RELEASE_LEVELS:%=release-%) $(RELEASE_ECO_LEVELS:%=release-%): release-%:
+	@mkdir -p $(RELEASE_DIR)
+	start=$$(date +%s); signoff run signoff/$*.toml --release -j $(RELEASE_JOBS) --out $(RELEASE_DIR)/$* \
+	  | tee $(RELEASE_DIR)/$*.log; echo "release-$*: $$(( $$(date +%s) - start )) s"
+	@grep -q "^SIGNOFF PASS" $(RELEASE_DIR)/$*.log
 
 # Fail when the committed feed points no longer match the top's floorplan
 power-sources-current: $(TOP_RESULTS)/floorplan.odb $(BANK_LEF)

@@ -341,6 +341,9 @@ tools/README.rst.
        ECO, and the project's own checks (scan shift, four-state reset,
        flat timing of both revisions, target checks, the IR split, the
        ECO count) and both hand-off sets; outside CI
+   * - ``make release``
+     - on the build of ``make signoff``, each level of both revisions
+       judged at the release bars, each in a folder of its own
 
 What is an estimate
 ===================
