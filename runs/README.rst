@@ -245,3 +245,10 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
      - not rerouted
      - 0
      - 381.19 x 527.85
+
+Other records
+-------------
+
+* flat_timing_timer.rst: flat timing of the layouts of 5af1b66 in OpenSTA
+  and in the layout tool's timer, which ``make flat-timing`` runs since
+  840c8b4, and what the script changed for it.
