@@ -297,3 +297,29 @@ a bank's release run and flat timing side by side. When the two top-level
 release runs joined them, memory reached 47.9 GB and a swap file took up to
 18 GB, which slowed every run: the 870 MHz top's whole run took 9,865 s,
 against 7,133 s in the run of commit d486e71.
+
+The top's 900 MHz figures and release run
+-----------------------------------------
+
+After the run above, on the same build and from the clean clone of
+5af1b66, two whole runs of ``signoff/ordesa_llc_eco.toml`` went side by
+side, alone on the machine (peak 40 GB of memory, no swap):
+
+* ``--record`` (-j 8), 6,851 s: SIGNOFF OPEN ordesa_llc_eco, 26 passed;
+  open: frozen, drc, levels, goals; record not compared ("17 figures were
+  written to runs/signoff.csv"). The figures: setup +28.5 ps and hold
+  +13.9 ps at 1.111 ns, 290.6 mW, wire length 808,648 um, the rest as at
+  870 MHz. Committed as d83d9ee.
+* ``--release`` (-j 6), 8,651 s: SIGNOFF FAIL ordesa_llc_eco, 27 passed;
+  failed: frozen, drc, levels, goals; not applicable: antenna, rebuilt,
+  faults. Every failure is a tool row or, for levels, the bank's ECO run
+  being open on its own tool rows: frozen ends in ERROR ("frozen.start is
+  the final layout itself"), drc on the same 5,145 M4.W.3 and 36 M4.S.2
+  markers inside the banks' memories, goals in ERROR on eco_changed_pct.
+  Mutants passed at the release bars, and record passed 19 of 19 against
+  the figures that the run beside it had just written.
+
+So each of the four configurations has had a release run on the layouts of
+this candidate: the 870 MHz bank passes, and the other three fail only on
+their tool rows. The candidate's next ``make signoff`` run, on d83d9ee,
+is recorded below.
