@@ -323,3 +323,108 @@ So each of the four configurations has had a release run on the layouts of
 this candidate: the 870 MHz bank passes, and the other three fail only on
 their tool rows. The candidate's next ``make signoff`` run, on d83d9ee,
 is recorded below.
+
+Second candidate: make signoff of d83d9ee
+-----------------------------------------
+
+Commit d83d9ee adds the top's 900 MHz record to the first candidate, and
+between them flat timing moved to the layout tool's timer (840c8b4,
+5561e9a), both sign-off lanes took 7 cores (22b48f1) and the two ECO tool
+rows of the top quote its 53,437 cells (04fa688). ``make signoff`` ran once,
+as one command, on a clean clone of d83d9ee beside the lock, with an empty
+build folder and an empty HOME, from 07:19 UTC. CI ran on another clean
+clone of the same commit during its first 25 minutes and passed (10 of 10
+steps, 1,462 s under that load).
+
+The layouts came out as those of 5af1b66: the same DEF of both levels and
+both ECO layouts, the same final netlists, the same GDS apart from the
+dates in its header, and the same pictures, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Step
+     - Lane
+     - Time (s)
+     - Result
+   * - views
+     - before the lanes
+     - 676
+     - both levels synthesized, laid out and streamed to GDS, with views
+       and pictures
+   * - signoff-llc_bank
+     - 870 MHz
+     - 2,803
+     - SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna,
+       rebuilt, levels; record 18 of 18
+   * - signoff-ordesa_llc
+     - 870 MHz
+     - 7,357
+     - SIGNOFF OPEN ordesa_llc: 29 passed; open: drc (its two tool rows,
+       5,145 M4.W.3 and 36 M4.S.2); not applicable: frozen, antenna,
+       rebuilt, faults; record 19 of 19
+   * - ir-split
+     - 870 MHz
+     - 0
+     - passed: VDD 0.649% + 1.316% = 1.965%, VSS 0.514% + 1.414% = 1.928%
+   * - nested-markers
+     - 870 MHz
+     - 10
+     - passed: all 5,181 markers lie inside a bank's memory macro
+   * - handoff
+     - 870 MHz
+     - 66
+     - passed: the 870 MHz set, core_clk 1,149 ps (func) and 10 ns (shift)
+       with 34.5 and 300 ps of setup uncertainty
+   * - eco-views
+     - ECO
+     - 259
+     - both levels' ECO rounds, no cell changed, GDS and views
+   * - eco-signoff-llc_bank
+     - ECO
+     - 2,190
+     - SIGNOFF OPEN llc_bank_eco: 28 passed; open: frozen, goals (tool
+       rows); record 18 of 18
+   * - eco-signoff-ordesa_llc
+     - ECO
+     - see below
+     - see below
+   * - power-sources-current, scan-shift-llc_bank, scan-shift-ordesa_llc,
+       scan-shift-bad, xcheck, xcheck-bad
+     - checks
+     - 5, 4, 8, 21, 0, 2
+     - passed, each bad input failing as it should
+   * - flat-timing, flat-timing-bad-input
+     - checks
+     - 90, 26
+     - passed at 1.149 ns (below); all four bad inputs failed
+   * - targets, targets-ordesa_llc, cell-growth, cell-growth-bad-input,
+       handoff-bad-input
+     - checks
+     - 11, 7, 40, 1, 5
+     - passed
+   * - eco-count
+     - checks
+     - 78
+     - passed: 0 cells added, removed, resized or moved, of 36,406 in the
+       bank and 53,437 at the top
+   * - flat-timing-eco
+     - checks
+     - 85
+     - passed at 1.111 ns (below)
+
+Flat timing, in the layout tool's timer, slack in ps::
+
+  Revision  Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS
+  870 MHz   func   slow         59.5        0.0       35.3        0.0
+  870 MHz   func   fast        326.4        0.0       11.2        0.0
+  870 MHz   shift  slow       6982.0        0.0       35.3        0.0
+  870 MHz   shift  fast       7342.9        0.0       11.2        0.0
+  900 MHz   func   slow         21.5        0.0       35.3        0.0
+  900 MHz   func   fast        288.4        0.0       11.2        0.0
+  900 MHz   shift  slow       6982.0        0.0       35.3        0.0
+  900 MHz   shift  fast       7342.9        0.0       11.2        0.0
+
+The 870 MHz lane ended at 10,912 s. The checks lane ended at 1,099 s,
+where it had taken over two hours in the first candidate's run.
