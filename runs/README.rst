@@ -245,6 +245,46 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
      - not rerouted
      - 0
      - 381.19 x 527.85
+   * - bank in the second release 1.0 run (release_1_0.rst)
+     - make signoff d83d9ee
+     - llc_bank
+     - GDS and whole sign-off, PASS
+     - +22.6
+     - 0
+     - +14.1
+     - 13
+     - 0
+     - 119.66 x 177.93
+   * - top in the second release 1.0 run (release_1_0.rst)
+     - make signoff d83d9ee
+     - ordesa_llc
+     - GDS and whole sign-off, OPEN (drc tool rows)
+     - +33.8
+     - 0
+     - +15.2
+     - 103
+     - 0
+     - 381.19 x 527.85
+   * - bank 900 MHz ECO in the second release 1.0 run (release_1_0.rst)
+     - make signoff d83d9ee
+     - llc_bank
+     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, goals tool rows)
+     - +21.5
+     - 0
+     - +14.1
+     - not rerouted
+     - 0
+     - 119.66 x 177.93
+   * - top 900 MHz ECO in the second release 1.0 run (release_1_0.rst)
+     - make signoff d83d9ee
+     - ordesa_llc
+     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, drc, goals tool rows; levels); record passed
+     - +32.7
+     - 0
+     - +15.2
+     - not rerouted
+     - 0
+     - 381.19 x 527.85
 
 Other records
 -------------

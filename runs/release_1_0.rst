@@ -388,8 +388,15 @@ dates in its header, and the same pictures, byte for byte.
        rows); record 18 of 18
    * - eco-signoff-ordesa_llc
      - ECO
-     - see below
-     - see below
+     - 11,159
+     - SIGNOFF OPEN ordesa_llc_eco: 27 passed; open: frozen, drc, goals
+       (tool rows) and levels (the bank's ECO run is open on its own tool
+       rows); not applicable: antenna, rebuilt, faults; record 19 of 19
+   * - handoff-eco
+     - ECO
+     - 57
+     - passed: the 900 MHz set, core_clk 1,111 ps (func) and 10 ns (shift)
+       with 34.5 and 300 ps of setup uncertainty
    * - power-sources-current, scan-shift-llc_bank, scan-shift-ordesa_llc,
        scan-shift-bad, xcheck, xcheck-bad
      - checks
@@ -426,5 +433,26 @@ Flat timing, in the layout tool's timer, slack in ps::
   900 MHz   shift  slow       6982.0        0.0       35.3        0.0
   900 MHz   shift  fast       7342.9        0.0       11.2        0.0
 
-The 870 MHz lane ended at 10,912 s. The checks lane ended at 1,099 s,
-where it had taken over two hours in the first candidate's run.
+The run took 3 hours 59 minutes (14,341 s). The 870 MHz lane ended at
+10,912 s and the ECO lane at 14,341 s; the checks lane ended at 1,099 s,
+where it had taken over two hours in the first candidate's run. Memory
+peaked at 37.5 GB with the two top-level runs side by side, and swap held at most 2 MB.
+
+The run's own verdict is ``failed``, as it must be while levels stay open:
+its three sign-off steps that end in SIGNOFF OPEN (the top at 870 MHz, both
+levels at 900 MHz) count as failed, because a step passes only on SIGNOFF
+PASS. Each of them is open only on tool rows of signoff/pending, and on
+levels for the top's ECO. No step failed on anything else, and record
+passed at all four configurations. Every tool row was tried again here and
+failed as before.
+
+Both hand-off sets were written, their manifests naming d83d9ee with
+these verdict and clock lines::
+
+  870 MHz  llc_bank    Sign-off: PASS   func core_clk 1149 ps, 34.5 ps   shift 10000 ps, 300 ps
+  870 MHz  ordesa_llc  Sign-off: OPEN   func core_clk 1149 ps, 34.5 ps   shift 10000 ps, 300 ps
+  900 MHz  llc_bank    Sign-off: OPEN   func core_clk 1111 ps, 34.5 ps   shift 10000 ps, 300 ps
+  900 MHz  ordesa_llc  Sign-off: OPEN   func core_clk 1111 ps, 34.5 ps   shift 10000 ps, 300 ps
+
+The four ``signoff run --release`` runs on this build are the next step
+(``make release``).
