@@ -225,7 +225,7 @@ differ in their constraints (period 1.111 ns) and in their sign-off.
      - 900 MHz (1.111 ns)
    * - cells changed by the ECO
      - none
-     - 0 of 36,406 in the bank, 0 of 51,679 at the top
+     - 0 of 36,406 in the bank, 0 of 53,437 at the top (make eco-count)
    * - worst setup slack, bank
      - +66.8 ps
      - +28.8 ps
