@@ -343,7 +343,11 @@ tools/README.rst.
        ECO count) and both hand-off sets; outside CI
    * - ``make release``
      - on the build of ``make signoff``, each level of both revisions
-       judged at the release bars, each in a folder of its own
+       judged at the release bars, each in a folder of its own. The top's
+       900 MHz run reads the report of the bank's 900 MHz sign-off in
+       build/eco/llc_bank/signoff, so on a fresh build you run
+       ``make eco-signoff-llc_bank`` first. It writes that report and then
+       fails, as it does while the bank's 900 MHz run is OPEN
 
 What is an estimate
 ===================

@@ -248,7 +248,7 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
    * - bank in the second release 1.0 run (release_1_0.rst)
      - make signoff d83d9ee
      - llc_bank
-     - GDS and whole sign-off, PASS
+     - GDS and whole sign-off, PASS; release run on the rebuilt build PASS
      - +22.6
      - 0
      - +14.1
@@ -258,7 +258,8 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
    * - top in the second release 1.0 run (release_1_0.rst)
      - make signoff d83d9ee
      - ordesa_llc
-     - GDS and whole sign-off, OPEN (drc tool rows)
+     - GDS and whole sign-off, OPEN (drc tool rows); release run on the
+       rebuilt build FAIL on the drc tool rows only
      - +33.8
      - 0
      - +15.2
@@ -268,7 +269,7 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
    * - bank 900 MHz ECO in the second release 1.0 run (release_1_0.rst)
      - make signoff d83d9ee
      - llc_bank
-     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, goals tool rows)
+     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, goals tool rows); release run on the rebuilt build FAIL on those tool rows only
      - +21.5
      - 0
      - +14.1
@@ -278,7 +279,7 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
    * - top 900 MHz ECO in the second release 1.0 run (release_1_0.rst)
      - make signoff d83d9ee
      - ordesa_llc
-     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, drc, goals tool rows; levels); record passed
+     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, drc, goals tool rows; levels); record passed; first release run on the rebuilt build FAIL, also on a missing input (release_1_0.rst)
      - +32.7
      - 0
      - +15.2

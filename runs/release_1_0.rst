@@ -454,5 +454,92 @@ these verdict and clock lines::
   900 MHz  llc_bank    Sign-off: OPEN   func core_clk 1111 ps, 34.5 ps   shift 10000 ps, 300 ps
   900 MHz  ordesa_llc  Sign-off: OPEN   func core_clk 1111 ps, 34.5 ps   shift 10000 ps, 300 ps
 
-The four ``signoff run --release`` runs on this build are the next step
-(``make release``).
+Release runs of d83d9ee
+-----------------------
+
+The build of the run above was lost with its machine before the release
+runs were made. ``make release`` was therefore run on a clean clone of
+d83d9ee beside the lock, with an empty build folder and an empty HOME,
+from 13:36 UTC. Its ``views`` and ``eco-views`` steps rebuilt both levels
+and the ECO in 8 minutes, and the two lanes then ran the four
+``signoff run --release`` runs at -j 7, each with its own --out under
+build/release. The rebuilt layouts are those of the run above: the
+pictures that they give, scaled as for the documents, equal the committed
+ones byte for byte, and record passed at every level against the figures
+in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Level
+     - Time (s)
+     - Verdict and the items that fail at the release bars
+   * - llc_bank
+     - 2,235
+     - SIGNOFF PASS llc_bank: 30 passed; not applicable: frozen, antenna,
+       rebuilt, levels. Mutants (30 of 30, 18 of 20 in control logic),
+       the four planted faults and the deck on 44 of the die's 216 windows
+       passed at the release bars. Record 18 of 18.
+   * - ordesa_llc
+     - 5,700
+     - SIGNOFF FAIL ordesa_llc: 29 passed; failed: drc; not applicable:
+       frozen, antenna, rebuilt, faults. drc fails only on its two tool
+       rows, the same 5,145 M4.W.3 and 36 M4.S.2 markers inside the banks'
+       memories on the 414 windows read, which a release does not allow to
+       stay open. Levels passed on the bank's release run beside it.
+       Record 19 of 19.
+   * - llc_bank_eco
+     - 1,810
+     - SIGNOFF FAIL llc_bank_eco: 28 passed; failed: frozen, goals; not
+       applicable: antenna, rebuilt, levels, faults. Both failures are its
+       tool rows (frozen and eco_changed_pct end in ERROR). Record 18
+       of 18.
+   * - ordesa_llc_eco, first run
+     - 6,895
+     - SIGNOFF FAIL ordesa_llc_eco: 24 passed; failed: frozen, power, ir,
+       drc, levels, goals, record; not applicable: antenna, rebuilt,
+       faults. Besides its tool rows (frozen, drc, goals), power, ir and
+       levels ended in ERROR on a missing input, and record failed
+       because power_mw was not measured (below).
+   * - ordesa_llc_eco, second run
+     - not finished
+     - started at 16:27 UTC, alone on the machine; its verdict is not yet recorded
+
+Excerpts of the runs are in runs/release_llc_bank.txt,
+runs/release_ordesa_llc.txt, runs/release_llc_bank_eco.txt,
+runs/release_ordesa_llc_eco_first.txt and runs/release_ordesa_llc_eco.txt.
+
+The first run of the top's 900 MHz configuration ended three checks in
+ERROR on the same missing file, and record failed for it::
+
+  ERROR power        0 of 1 items passed, 1649 s
+          error run: macro.report: there is no file build/eco/llc_bank/signoff/report.json
+  ERROR ir           0 of 1 items passed, 1649 s
+          error run: macro.report: there is no file build/eco/llc_bank/signoff/report.json
+  ERROR levels       0 of 1 items passed, 0 s
+          error run: macro.report: there is no file build/eco/llc_bank/signoff/report.json
+  FAIL  record       17 of 18 items passed, 0 s
+          fail measured: 1 recorded figures were not measured: power_mw
+
+The configuration takes each bank's power and its levels verdict from the
+report of the bank's ordinary 900 MHz run, which ``make signoff`` writes to
+build/eco/llc_bank/signoff. ``make release`` writes its runs under
+build/release alone, so on a build that ``make signoff`` had not left, the
+report was missing. The 870 MHz top names no report, and the command read
+the bank's release run beside its own folder
+(build/release/llc_bank/report.json says PASS). The design was not at
+fault, and nothing in the project was changed. The README and the
+integration guide now say that ``make release`` on a fresh build needs
+``make eco-signoff-llc_bank`` first.
+
+The bank's ordinary 900 MHz run was then made on the same build
+(``signoff run signoff/llc_bank_eco.toml -j 7 --out
+build/eco/llc_bank/signoff``, 1,650 s), with the verdict of the
+``make signoff`` run::
+
+  SIGNOFF OPEN llc_bank_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+The top's release run was repeated on its own after it, with
+``make release-ordesa_llc_eco RELEASE_JOBS=8``.
+
