@@ -279,7 +279,7 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
    * - top 900 MHz ECO in the second release 1.0 run (release_1_0.rst)
      - make signoff d83d9ee
      - ordesa_llc
-     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, drc, goals tool rows; levels); record passed; first release run on the rebuilt build FAIL, also on a missing input (release_1_0.rst)
+     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, drc, goals tool rows; levels); record passed; release run on the rebuilt build FAIL on those rows only, after a first one that also failed on a missing input
      - +32.7
      - 0
      - +15.2

@@ -503,8 +503,13 @@ in runs/signoff.csv.
        levels ended in ERROR on a missing input, and record failed
        because power_mw was not measured (below).
    * - ordesa_llc_eco, second run
-     - not finished
-     - started at 16:27 UTC, alone on the machine; its verdict is not yet recorded
+     - 6,482
+     - SIGNOFF FAIL ordesa_llc_eco: 27 passed; failed: frozen, drc,
+       levels, goals; not applicable: antenna, rebuilt, faults. Every
+       failure is a tool row (frozen and eco_changed_pct in ERROR, drc on
+       the same 5,145 M4.W.3 and 36 M4.S.2 markers) or, for levels, the
+       bank's 900 MHz run being OPEN on its own tool rows ("says OPEN").
+       Mutants passed at the release bars. Record 19 of 19.
 
 Excerpts of the runs are in runs/release_llc_bank.txt,
 runs/release_ordesa_llc.txt, runs/release_llc_bank_eco.txt,
@@ -541,5 +546,21 @@ build/eco/llc_bank/signoff``, 1,650 s), with the verdict of the
   SIGNOFF OPEN llc_bank_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
 
 The top's release run was repeated on its own after it, with
-``make release-ordesa_llc_eco RELEASE_JOBS=8``.
+``make release-ordesa_llc_eco RELEASE_JOBS=8``. It ended as the release run
+of the first candidate's build did: failed only on its tool rows and on
+levels, with power (290.6 mW), ir and record passing.
+
+The project's IR split check, run by hand on the release runs' reports,
+gives the figures of the ``make signoff`` run at both revisions:
+
+::
+
+  870 MHz  VDD 0.649% + 1.316% = 1.965%   VSS 0.514% + 1.414% = 1.928%
+  900 MHz  VDD 0.664% + 1.351% = 2.016%   VSS 0.526% + 1.452% = 1.978%
+
+So release 1.0 stands as follows. The 870 MHz bank passes at the release
+bars. The 870 MHz top and the 900 MHz bank fail there only on their tool
+rows, and the 900 MHz top on its tool rows and on levels, which reads the
+bank's open 900 MHz run. Every tool row was run again and failed as
+before on signoff 1.6d.
 
