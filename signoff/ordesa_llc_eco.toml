@@ -123,12 +123,6 @@ from = ["core_rst_n"]
 to = ["g_port[*].u_port.accept_read_q", "g_port[*].u_port.data_beat_pending", "g_port[*].u_port.queue_write_q", "g_port[*].u_port.ready_q", "g_port[*].u_port.u_queue.u_macro", "g_port[*].u_port.u_wdata_gate.u_icg"]
 reason = "the pin holds req_ready low at once (interface specification, section Requests and responses), so it gates the accept of each port. A capture that its fall upsets is cleared by the synchronized reset two cycles later, and at its rise ready_q is still low, so nothing is accepted"
 
-[[crossing]]
-scheme = "other"
-from = ["mem_rst_n"]
-to = ["u_axi_manager.ar_outstanding", "u_axi_manager.aw_outstanding", "u_axi_manager.r_info_write", "u_axi_manager.b_write", "u_refill_fifo.u_write_pointer.base_advance", "u_refill_fifo.u_low.u_macro", "u_refill_fifo.u_high.u_macro"]
-reason = "the pin holds the AXI VALIDs, RREADY and BREADY low at once (interface specification, section AXI manager), so it gates each handshake. A capture that its fall upsets is cleared by the synchronized reset two cycles later, and at its rise the registered VALIDs and READYs are still low"
-
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }

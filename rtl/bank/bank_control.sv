@@ -209,6 +209,7 @@ module bank_control #(
   logic [2:0]   s2_victim_way;
   logic         s2_victim_found;
   logic [7:0]   s2_pending_ways;
+  logic [7:0]   s2_write_ahead_ways;
   logic [1:0]   s2_vb;
   logic [18:0]  s2_evict_tag;
   logic         s2_evict_dirty;
@@ -228,6 +229,7 @@ module bank_control #(
   logic [2:0]   s3_hit_way;
   logic         s3_tag_error;
   logic         s3_victim_load;
+  logic         s3_victim_taken_only;
   logic [1:0]   s3_vb;
   logic [1:0]   s3_fill;
   logic [63:0]  s3_refill_word;
@@ -273,11 +275,13 @@ module bank_control #(
   logic [3:0]  s1_rtag;
   logic [2:0]  s1_way;
   logic [39:0] s1_tag_word;
+  logic [19:0] s1_own_half;
   logic [19:0] s1_new_half;
+  logic [39:0] s1_refill_word;
   logic        s1_refill;
   logic [7:0]  s1_reserved_ways;
   logic [7:0]  s1_entry_ways;
-  logic [7:0]  s1_pending_ways;
+  logic [7:0]  s1_write_ahead_ways;
   logic [7:0]  s1_allowed;
   logic        s1_victim_found;
   logic [2:0]  s1_victim_way;
@@ -333,9 +337,13 @@ module bank_control #(
   assign s1_way = request_way[s1_owner];
   assign s1_refill = (s1_action == ACTION_REFILL);
 
-  // The refill's tag word was built at its lookup
+  // Invert the refill's tag parity by the mode of its own slot
+  // The tag word was built at the lookup with true parity, and the mode
+  // may have changed since.
   assign s1_tag_word = request_tag_word[s1_owner];
-  assign s1_new_half = s1_way[0] ? s1_tag_word[39:20] : s1_tag_word[19:0];
+  assign s1_own_half = s1_way[0] ? s1_tag_word[39:20] : s1_tag_word[19:0];
+  assign s1_new_half = {s1_own_half[19] ^ inject[2], s1_own_half[18:0]};
+  assign s1_refill_word = s1_way[0] ? {s1_new_half, s1_tag_word[19:0]} : {s1_tag_word[39:20], s1_new_half};
 
   always_comb begin
     tag_addr = ready ? s1_set : sweep_count;
@@ -344,14 +352,14 @@ module bank_control #(
                     | (s1_action == ACTION_LOOKUP)
                     | (s1_refill && (s1_way[2:1] == 2'(k)));
       tag_write[k] = !ready | (s1_refill && (s1_way[2:1] == 2'(k)));
-      tag_wdata[k] = ready ? {3'b000, s1_tag_word[39:20], 3'b000, s1_tag_word[19:0]} : 46'd0;
+      tag_wdata[k] = ready ? {3'b000, s1_refill_word[39:20], 3'b000, s1_refill_word[19:0]} : 46'd0;
     end
   end
 
   // Choose the victim candidate a cycle ahead, to keep it off the lookup path.
-  // A lookup one slot ahead in the same set may take its candidate, so that
-  // way is left out here whatever the lookup turns out to be. Pending writes
-  // do not hold a way back, they only make the victim dirty.
+  // A lookup one slot ahead in the same set may take the candidate it found,
+  // so that way is left out here whatever the lookup turns out to be. Pending
+  // writes do not hold a way back, they only make the victim dirty.
   always_comb begin
     s1_reserved_ways = 8'd0;
     for (int i = 0; i < 8; i++) begin
@@ -360,15 +368,16 @@ module bank_control #(
         s1_reserved_ways[request_way[i]] = 1'b1;
       end
     end
-    if (s2_lookup && (s2_set == s1_set)) begin
+    if (s2_lookup && s2_victim_found && (s2_set == s1_set)) begin
       s1_reserved_ways[s2_victim_way] = 1'b1;
     end
   end
 
+  // Keep a write hit apart until its merge, which may still refuse it
   always_comb begin
-    s1_pending_ways = s1_entry_ways;
+    s1_write_ahead_ways = 8'd0;
     if (s3_write_hit && (s3_set == s1_set)) begin
-      s1_pending_ways[s3_hit_way] = 1'b1;
+      s1_write_ahead_ways[s3_hit_way] = 1'b1;
     end
   end
 
@@ -410,7 +419,8 @@ module bank_control #(
     s2_way <= s1_way;
     s2_victim_way <= s1_victim_way;
     s2_victim_found <= s1_victim_found;
-    s2_pending_ways <= s1_pending_ways;
+    s2_pending_ways <= s1_entry_ways;
+    s2_write_ahead_ways <= s1_write_ahead_ways;
     s2_vb <= request_vb[s1_owner];
     s2_evict_tag <= request_victim_tag[s1_owner];
     s2_evict_dirty <= request_victim_dirty[s1_owner];
@@ -436,6 +446,7 @@ module bank_control #(
   logic         s2_victim_taken;
   logic         s2_victim_pending;
   logic         s2_victim_dirty;
+  logic         s2_victim_taken_only;
   logic         s2_victim_read;
   logic         s2_miss_accept;
   logic [18:0]  s2_victim_tag;
@@ -482,11 +493,16 @@ module bank_control #(
   end
 
   // Count a victim dirty while another requester's write holds it
-  // The write hit one slot ahead is not yet in the pending-write entries,
-  // and its write-back sets the dirty bit only later.
+  // A write hit two slots ahead counts only once its merge is accepted in
+  // this cycle. A write hit one slot ahead is not yet merged, so it counts
+  // now and is taken back in the next cycle if its merge is refused.
   assign s2_victim_taken = s3_write_hit & (s3_set == s2_set) & (s3_hit_way == s2_victim_way);
-  assign s2_victim_pending = s2_pending_ways[s2_victim_way] | s2_victim_taken;
-  assign s2_victim_dirty = s2_way_valid[s2_victim_way] & (s2_way_dirty[s2_victim_way] | s2_victim_pending);
+  assign s2_victim_pending = s2_pending_ways[s2_victim_way]
+                           | (s2_write_ahead_ways[s2_victim_way] & s4_merge_accept);
+  assign s2_victim_dirty = s2_way_valid[s2_victim_way]
+                         & (s2_way_dirty[s2_victim_way] | s2_victim_pending | s2_victim_taken);
+  assign s2_victim_taken_only = s2_miss_accept & s2_way_valid[s2_victim_way] & s2_victim_taken
+                              & ~s2_way_dirty[s2_victim_way] & ~s2_victim_pending;
 
   // Refuse a would-be miss in a set that holds a dirty way with a bad tag
   // That way's line address is lost, so any miss there may be an access to it.
@@ -497,7 +513,7 @@ module bank_control #(
   assign s2_miss_accept = s2_miss & ~s2_line_busy & s2_victim_found;
 
   // Hold the victim read while a write of its line waits for its write-back
-  assign s2_victim_read = (s2_action == ACTION_VICTIM) & ~s2_pending_ways[s2_way];
+  assign s2_victim_read = (s2_action == ACTION_VICTIM) & ~s2_pending_ways[s2_way] & ~s2_write_ahead_ways[s2_way];
 
   assign data_addr = s2_lookup ? {s2_set, s2_hit_way} : {s2_set, s2_way};
 
@@ -529,7 +545,7 @@ module bank_control #(
 
   assign s2_victim_tag = tag_rdata[s2_victim_way[2:1]][23 * s2_victim_way[0] +: 19];
 
-  assign s2_new_half = {(^s2_tag) ^ inject[2], s2_tag};
+  assign s2_new_half = {^s2_tag, s2_tag};
 
   // Take the other half from a refill writing the same word this cycle
   always_comb begin
@@ -638,6 +654,7 @@ module bank_control #(
     s3_hit_way <= s2_hit_way;
     s3_tag_error <= s2_tag_error;
     s3_victim_load <= s2_victim_read;
+    s3_victim_taken_only <= s2_victim_taken_only;
     s3_vb <= s2_vb;
     s3_fill <= s2_fill;
     s3_refill_word <= fill_read_data[64 * s2_word +: 64];
@@ -1146,6 +1163,9 @@ module bank_control #(
       request_victim_dirty[s2_owner] <= s2_victim_dirty;
       request_victim_tag[s2_owner] <= s2_victim_tag;
       request_evicted[s2_owner] <= 1'b0;
+    end
+    if (s3_victim_taken_only && s4_merge && !s4_merge_accept) begin
+      request_victim_dirty[s3_owner] <= 1'b0;
     end
     if (s4_victim_load && !s4_victim_error) begin
       request_evicted[s4_owner] <= 1'b1;

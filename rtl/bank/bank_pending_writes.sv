@@ -73,7 +73,7 @@ module bank_pending_writes (
     forward_check_hit = |line_match;
   end
 
-  // Ways with a pending write, or one being merged this cycle
+  // Ways with a pending write, or one being merged and accepted this cycle
   always_comb begin
     pending_ways = 8'd0;
     for (int e = 0; e < 8; e++) begin
@@ -81,7 +81,7 @@ module bank_pending_writes (
         pending_ways[entry_way[e]] = 1'b1;
       end
     end
-    if (merge && (merge_set == pending_set)) begin
+    if (merge && merge_accept && (merge_set == pending_set)) begin
       pending_ways[merge_way] = 1'b1;
     end
   end

@@ -150,7 +150,6 @@ module ordesa_llc (
   logic [4:0]   r_info_available;
   logic         b_write;
   logic [4:0]   b_info_in;
-  logic [3:0]   b_used;
   logic         b_read;
   logic [4:0]   b_info_out;
   logic [3:0]   b_available;
@@ -289,7 +288,6 @@ module ordesa_llc (
     .scan_en           (scan_en),
     .slot_valid        (slot_valid),
     .slot_owner        (slot_owner),
-    .slot_request      (bank_req_valid),
     .hit_valid         (hit_valid),
     .hit_owner         (hit_owner),
     .bank_rsp_valid    (bank_rsp_valid),
@@ -559,7 +557,7 @@ module ordesa_llc (
     .write_run      (mem_run),
     .write_enable   (b_write),
     .write_data     (b_info_in),
-    .write_used     (b_used),
+    .write_used     (),
     .read_clk       (core_clk),
     .read_clear     (core_fifo_clear),
     .read_run       (core_run),
@@ -601,7 +599,6 @@ module ordesa_llc (
     .flit_data      (flit_read_data),
     .r_data_used    (r_data_used),
     .r_info_used    (r_info_used),
-    .b_used         (b_used),
     .r_write        (r_write),
     .r_info_write   (r_info_write),
     .r_info         (r_info_in),

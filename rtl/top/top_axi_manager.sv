@@ -14,7 +14,6 @@ module top_axi_manager (
 
   input  logic [7:0]   r_data_used,
   input  logic [4:0]   r_info_used,
-  input  logic [3:0]   b_used,
   output logic         r_write,
   output logic         r_info_write,
   output logic [5:0]   r_info,
@@ -138,22 +137,28 @@ module top_axi_manager (
   assign axi_awvalid = awvalid_q & rst_pin_n;
   assign axi_wvalid  = wvalid_q & rst_pin_n;
 
-  // Accept R and B while there is room for the beats of this cycle, the next and one not yet counted; drop them during a flush
+  // Accept R while there is room for the beats of this cycle, the next and one not yet counted; drop R and B during a flush
+  // B needs no room check, since the B FIFO has an entry for each of the
+  // 4 x FILL_LINES writebacks that can be outstanding.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rready_q <= 1'b0;
       bready_q <= 1'b0;
     end else begin
       rready_q <= flush | (run & (r_data_used <= 8'd125) & (r_info_used <= 5'd12));
-      bready_q <= flush | (run & (b_used <= 4'd4));
+      bready_q <= flush | run;
     end
   end
 
+  // Force READY low by the reset pin at the port only
+  // Every internal strobe takes the registered READY, so a pin that falls
+  // near a clock edge cannot split one beat between the FIFO macros, the
+  // pointer and the ID entry.
   assign axi_rready = rready_q & rst_pin_n;
   assign axi_bready = bready_q & rst_pin_n;
 
   // R data goes straight into the macros; the IDs are registered before their flop FIFOs
-  assign r_write = axi_rvalid & axi_rready & run;
+  assign r_write = axi_rvalid & rready_q & run;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,7 +166,7 @@ module top_axi_manager (
       b_write      <= 1'b0;
     end else begin
       r_info_write <= r_write;
-      b_write      <= axi_bvalid & axi_bready & run;
+      b_write      <= axi_bvalid & bready_q & run;
     end
   end
 
@@ -171,10 +176,10 @@ module top_axi_manager (
   end
 
   // Count bursts still owed a response
-  assign ar_accepted     = axi_arvalid & axi_arready;
-  assign aw_accepted     = axi_awvalid & axi_awready;
-  assign r_last_accepted = axi_rvalid & axi_rready & axi_rlast;
-  assign b_accepted      = axi_bvalid & axi_bready;
+  assign ar_accepted     = arvalid_q & axi_arready;
+  assign aw_accepted     = awvalid_q & axi_awready;
+  assign r_last_accepted = axi_rvalid & rready_q & axi_rlast;
+  assign b_accepted      = axi_bvalid & bready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,7 +7,6 @@ module top_response_crossbar (
 
   input  logic [3:0]   slot_valid,
   input  logic [11:0]  slot_owner,
-  input  logic [3:0]   slot_request,
 
   input  logic [3:0]   hit_valid,
   input  logic [11:0]  hit_owner,
@@ -32,7 +31,6 @@ module top_response_crossbar (
   // Delay stages 2 to 7 of the slot, after the request register (stage 1)
   logic [3:0]  delay_valid   [2:7];
   logic [11:0] delay_owner   [2:7];
-  logic [3:0]  delay_request [2:7];
   logic [3:0]  delay_hit     [5:7];
   logic [3:0]  land_error;
   logic [255:0] land_data;
@@ -54,18 +52,16 @@ module top_response_crossbar (
       for (int k = 3; k <= 7; k++) begin
         delay_valid[k] <= delay_valid[k-1];
       end
-      delay_hit[5] <= hit_valid & delay_request[4];
+      delay_hit[5] <= hit_valid;
       delay_hit[6] <= delay_hit[5];
       delay_hit[7] <= delay_hit[6];
     end
   end
 
   always_ff @(posedge clk) begin
-    delay_owner[2]   <= slot_owner;
-    delay_request[2] <= slot_request;
+    delay_owner[2] <= slot_owner;
     for (int k = 3; k <= 7; k++) begin
-      delay_owner[k]   <= delay_owner[k-1];
-      delay_request[k] <= delay_request[k-1];
+      delay_owner[k] <= delay_owner[k-1];
     end
   end
 
