@@ -209,6 +209,7 @@ module bank_control #(
   logic [2:0]   s2_victim_way;
   logic         s2_victim_found;
   logic [7:0]   s2_pending_ways;
+  logic [7:0]   s2_merging_ways;
   logic [7:0]   s2_write_ahead_ways;
   logic [1:0]   s2_vb;
   logic [18:0]  s2_evict_tag;
@@ -229,7 +230,10 @@ module bank_control #(
   logic [2:0]   s3_hit_way;
   logic         s3_tag_error;
   logic         s3_victim_load;
-  logic         s3_victim_taken_only;
+  logic         s3_unsure_ahead;
+  logic         s3_unsure_taken;
+  logic         s4_unsure_taken;
+  logic         merge_refused;
   logic [1:0]   s3_vb;
   logic [1:0]   s3_fill;
   logic [63:0]  s3_refill_word;
@@ -281,6 +285,7 @@ module bank_control #(
   logic        s1_refill;
   logic [7:0]  s1_reserved_ways;
   logic [7:0]  s1_entry_ways;
+  logic [7:0]  s1_merging_ways;
   logic [7:0]  s1_write_ahead_ways;
   logic [7:0]  s1_allowed;
   logic        s1_victim_found;
@@ -420,6 +425,7 @@ module bank_control #(
     s2_victim_way <= s1_victim_way;
     s2_victim_found <= s1_victim_found;
     s2_pending_ways <= s1_entry_ways;
+    s2_merging_ways <= s1_merging_ways;
     s2_write_ahead_ways <= s1_write_ahead_ways;
     s2_vb <= request_vb[s1_owner];
     s2_evict_tag <= request_victim_tag[s1_owner];
@@ -446,7 +452,8 @@ module bank_control #(
   logic         s2_victim_taken;
   logic         s2_victim_pending;
   logic         s2_victim_dirty;
-  logic         s2_victim_taken_only;
+  logic         s2_victim_sure;
+  logic         s2_victim_unsure;
   logic         s2_victim_read;
   logic         s2_miss_accept;
   logic [18:0]  s2_victim_tag;
@@ -493,16 +500,16 @@ module bank_control #(
   end
 
   // Count a victim dirty while another requester's write holds it
-  // A write hit two slots ahead counts only once its merge is accepted in
-  // this cycle. A write hit one slot ahead is not yet merged, so it counts
-  // now and is taken back in the next cycle if its merge is refused.
+  // A write hit up to two slots ahead is not yet known to be accepted, since
+  // its merge may refuse it for a double error. It counts now, and the miss
+  // takes it back once the refusal is registered (merge_refused).
   assign s2_victim_taken = s3_write_hit & (s3_set == s2_set) & (s3_hit_way == s2_victim_way);
   assign s2_victim_pending = s2_pending_ways[s2_victim_way]
-                           | (s2_write_ahead_ways[s2_victim_way] & s4_merge_accept);
+                           | (s2_merging_ways[s2_victim_way] & ~merge_refused);
+  assign s2_victim_sure = s2_way_dirty[s2_victim_way] | s2_victim_pending;
   assign s2_victim_dirty = s2_way_valid[s2_victim_way]
-                         & (s2_way_dirty[s2_victim_way] | s2_victim_pending | s2_victim_taken);
-  assign s2_victim_taken_only = s2_miss_accept & s2_way_valid[s2_victim_way] & s2_victim_taken
-                              & ~s2_way_dirty[s2_victim_way] & ~s2_victim_pending;
+                         & (s2_victim_sure | s2_write_ahead_ways[s2_victim_way] | s2_victim_taken);
+  assign s2_victim_unsure = s2_miss_accept & s2_way_valid[s2_victim_way] & ~s2_victim_sure;
 
   // Refuse a would-be miss in a set that holds a dirty way with a bad tag
   // That way's line address is lost, so any miss there may be an access to it.
@@ -513,7 +520,8 @@ module bank_control #(
   assign s2_miss_accept = s2_miss & ~s2_line_busy & s2_victim_found;
 
   // Hold the victim read while a write of its line waits for its write-back
-  assign s2_victim_read = (s2_action == ACTION_VICTIM) & ~s2_pending_ways[s2_way] & ~s2_write_ahead_ways[s2_way];
+  assign s2_victim_read = (s2_action == ACTION_VICTIM)
+                        & ~s2_pending_ways[s2_way] & ~s2_merging_ways[s2_way] & ~s2_write_ahead_ways[s2_way];
 
   assign data_addr = s2_lookup ? {s2_set, s2_hit_way} : {s2_set, s2_way};
 
@@ -654,7 +662,8 @@ module bank_control #(
     s3_hit_way <= s2_hit_way;
     s3_tag_error <= s2_tag_error;
     s3_victim_load <= s2_victim_read;
-    s3_victim_taken_only <= s2_victim_taken_only;
+    s3_unsure_ahead <= s2_victim_unsure & s2_write_ahead_ways[s2_victim_way];
+    s3_unsure_taken <= s2_victim_unsure & s2_victim_taken;
     s3_vb <= s2_vb;
     s3_fill <= s2_fill;
     s3_refill_word <= fill_read_data[64 * s2_word +: 64];
@@ -683,6 +692,11 @@ module bank_control #(
       s4_merge <= s3_write_hit;
       s4_victim_load <= s3_victim_load;
     end
+  end
+
+  // Keep a victim's dirty count from the write one slot ahead until that write's merge is known
+  always_ff @(posedge clk) begin
+    s4_unsure_taken <= s3_unsure_taken & ~(s3_unsure_ahead & ~merge_refused);
   end
 
   // A merge landing at the end of this cycle is taken whole in the next one
@@ -762,6 +776,15 @@ module bank_control #(
   assign s4_stored = s4_merged ^ inject_pattern;
   assign s4_merge_accept = ~s4_double_error;
 
+  // Register a refused merge for the misses that counted its write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_refused <= 1'b0;
+    end else begin
+      merge_refused <= s4_merge & ~s4_merge_accept;
+    end
+  end
+
   always_comb begin
     s4_merge_row = s4_line_row;
     s4_merge_check = s4_line_check;
@@ -803,6 +826,7 @@ module bank_control #(
     .forward_check     (forward_check),
     .pending_set       (s1_set),
     .pending_ways      (s1_entry_ways),
+    .merging_ways      (s1_merging_ways),
     .merge             (s4_merge),
     .merge_accept      (s4_merge_accept),
     .merge_owner       (s4_owner),
@@ -1164,8 +1188,12 @@ module bank_control #(
       request_victim_tag[s2_owner] <= s2_victim_tag;
       request_evicted[s2_owner] <= 1'b0;
     end
-    if (s3_victim_taken_only && s4_merge && !s4_merge_accept) begin
+    // Take back a victim's dirty count from writes that were refused
+    if (s3_unsure_ahead && merge_refused && !s3_unsure_taken) begin
       request_victim_dirty[s3_owner] <= 1'b0;
+    end
+    if (s4_unsure_taken && merge_refused) begin
+      request_victim_dirty[s4_owner] <= 1'b0;
     end
     if (s4_victim_load && !s4_victim_error) begin
       request_evicted[s4_owner] <= 1'b1;

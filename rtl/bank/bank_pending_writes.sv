@@ -14,9 +14,10 @@ module bank_pending_writes (
   output logic [127:0] forward_row,
   output logic [63:0]  forward_check,
 
-  // Ways of a set with a pending write
+  // Ways of a set with a pending write, and the way being merged
   input  logic [4:0]   pending_set,
   output logic [7:0]   pending_ways,
+  output logic [7:0]   merging_ways,
 
   // Merge of a write hit
   input  logic         merge,
@@ -73,16 +74,17 @@ module bank_pending_writes (
     forward_check_hit = |line_match;
   end
 
-  // Ways with a pending write, or one being merged and accepted this cycle
+  // Ways with a pending write, and the way of this cycle's merge
   always_comb begin
     pending_ways = 8'd0;
+    merging_ways = 8'd0;
     for (int e = 0; e < 8; e++) begin
       if (valid[e] && (entry_set[e] == pending_set)) begin
         pending_ways[entry_way[e]] = 1'b1;
       end
     end
-    if (merge && merge_accept && (merge_set == pending_set)) begin
-      pending_ways[merge_way] = 1'b1;
+    if (merge && (merge_set == pending_set)) begin
+      merging_ways[merge_way] = 1'b1;
     end
   end
 
