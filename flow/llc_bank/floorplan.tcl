@@ -3,14 +3,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $top ""
 
-# Size the core from the synthesized area
+# Size the core
 # The height holds two data macros stacked with a 3.5 um channel above and
-# below and two rows between them, so only the width follows from the
-# starting utilization. Abutted, the upper macro's lowest pin stood 48 nm
-# from the lower macro's M4 obstruction, inside the wide-metal spacing.
-set utilization 0.53
+# below and two rows between them. Abutted, the upper macro's lowest pin
+# stood 48 nm from the lower macro's M4 obstruction, inside the wide-metal
+# spacing. The width came from 53% starting utilization of the netlist at
+# RTL freeze and is kept since, so the outline and the top's floorplan stay
+# as frozen. A later netlist shows its own starting utilization here.
+set core_width 117.504
 set row_height 0.27
-set site_width 0.054
 set die_margin 1.08
 set data_master [[ord::get_db] findMaster fakeram_256x128]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -23,11 +24,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set data_gap [expr {2 * $row_height}]
 set core_height [expr {ceil((2 * $data_height + $data_gap + 2 * 3.5) / $row_height) * $row_height}]
-set core_width [expr {ceil($synth_area / $utilization / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
-puts [format "Floorplan: synthesized area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $synth_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: synthesized area %.1f um2, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \
+  $synth_area $core_width $core_height [expr {100.0 * $synth_area / $core_width / $core_height}] \
+  $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
