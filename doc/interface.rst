@@ -184,7 +184,9 @@ Requests and responses
 A request is transferred in a cycle in which req_valid[i] and req_ready[i]
 are both high. It carries req_write, req_addr, req_tag, and for a write
 req_wdata and req_wstrb. Every access is one 64-bit word at an 8-byte aligned
-address. A write with byte strobes writes only the enabled bytes.
+address. A write with byte strobes writes only the enabled bytes. A write
+whose strobes are all 0 is still a write, which hits or misses like any
+other and leaves its line dirty.
 
 req_ready[i] is low in these cases:
 
@@ -327,8 +329,9 @@ new request, and the bank spends them on the extra work of that access.
 A slot of *r* on *b* carries work only if the previous slot of *r* on *b*
 that carried work started at least 4 cycles earlier, because that work is
 still in the bank's pipeline. Otherwise the slot is left idle. A slot that can
-carry work is called usable below. With the default table every slot is
-usable. Call the popping slot *s1* and the next usable slot of *r* on *b*
+carry work is called usable below. A victim-read slot that waits for a
+write-back of its line still counts as carrying work. With the default table
+every slot is usable. Call the popping slot *s1* and the next usable slot of *r* on *b*
 *s2*.
 
 .. list-table::
@@ -351,8 +354,9 @@ usable. Call the popping slot *s1* and the next usable slot of *r* on *b*
      - lookup, victim chosen and invalidated, then the miss waits for its
        grant
      - idle until the last R beat, then a victim read in the first usable
-       slot that starts after it and the refill write (tag, four data rows
-       and check row, write data merged) in the next
+       slot that starts after it and 4 or more cycles after the last
+       write-back slot of the line, and the refill write (tag, four data
+       rows and check row, write data merged) in the next
      - cycle 8 of the refill slot
    * - read or write miss, clean victim
      - as above
@@ -417,15 +421,17 @@ requester. Starting at the pointer, it is the first way that meets all of
 these:
 
 * it is in WAY_MASK[r],
-* it is not the victim of another requester's miss that is still waiting,
-  being filled or being answered,
-* it is not the way chosen for a lookup in the same set one cycle earlier,
-  whatever that lookup's outcome.
+* it is not the victim of another requester's miss, from that miss's lookup
+  to 3 cycles after its last slot (its refill slot, or the slot that answers
+  it),
+* it is not the way that a lookup in the same set one cycle earlier would
+  take as its victim, from its own pointer and way mask, whether that lookup
+  hits, waits or misses. A lookup that finds no such way keeps none out.
 
 Other requesters' writes never keep a way from being a victim. A victim that
 holds a pending write, or that a write hit of a slot just ahead takes, counts
-as dirty, and its victim read waits until every pending write of the line has
-been written back. Each of those is written back in its owner's next usable
+as dirty, and its victim read waits for a usable slot that starts 4 or more
+cycles after the last write-back slot of the line. Each of those is written back in its owner's next usable
 slot on the bank, long before the miss's last R beat, and no new write can
 reach the line once the miss has taken it.
 
@@ -447,11 +453,15 @@ a fill entry, and also a victim buffer when the victim is dirty. A granted
 miss holds its fill entry until its refill is written, and its victim buffer
 until the writeback's B response.
 
-A miss that ends without a refill (an error beat, or a memory reset before
-its last beat) frees its fill entry and victim buffer and is answered with
-rsp_error. A dirty victim is then put back, valid and dirty, as it was,
-because nothing could reach it while it was invalid. A clean victim stays
-invalid.
+A miss that ends without a refill (an error beat, a memory reset before its
+last beat, or a victim read that finds a double error) is answered with
+rsp_error. It frees its fill entry and victim buffer before the slot that
+answers it: with its last R beat after an error beat, when the bank sees the
+memory reset (mem_abort) while the miss still waits for beats, and in the
+victim-read slot that finds the double error. A dirty victim is then put
+back, valid and dirty, as it was, because nothing could reach it while it was
+invalid, and a lookup in any slot after the slot that puts it back hits the
+line. A clean victim stays invalid.
 
 Configuration registers
 =======================
@@ -514,20 +524,22 @@ A packet pops in a slot of requester 0 on the bank that its own address
 names (req_addr[7:6]), and waits like an access when requester 0 has an
 outstanding access on that bank. An accepted register write takes effect in
 cycle 2 of the packet's slot. It is therefore in force for everything that
-starts after its response, and for work between its slot and its response
-the order is free.
+starts after its response, and for work from its slot to its response the
+order is free.
 
 * SLOT_SHADOW changes only the shadow table.
 * An accepted SLOT_COMMIT makes the shadow the active table from the first
   cycle with counter 0 at or after cycle 5 of the commit's slot. A shadow
-  write between the commit and that cycle is refused, so the checked table is
-  the one applied.
+  write between the commit and the second cycle before that one is refused,
+  so the checked table is the one applied, and one in the cycle just before
+  it changes only the shadow.
 * WAY_MASK applies to victims chosen by lookups in slots that start after the
   response. Lines already held outside the new mask stay and still hit.
 * BUDGET[r] is loaded into the budget counter of *r* at the next reload.
   BUDGET_PERIOD lets the running period end and sets the length of the
   periods that follow.
-* ECC_INJECT applies to array writes in slots that start after the response.
+* ECC_INJECT applies to refills in slots, and to write hits looked up in
+  slots, that start after the response.
 
 A table change moves owed work (write-backs, victim reads, refill writes) to
 the slots that the requester owns in the new table. Every valid table gives
@@ -568,8 +580,10 @@ cycles. A grant therefore holds the scheduler for 1 cycle (miss) or 5 cycles
 (writeback), and its bank for 5 cycles.
 
 Every budget counter is loaded with BUDGET[r] at the same time, once every
-BUDGET_PERIOD cycles. The first reload comes 256 cycles after the core reset
-ends, and a grant in the reload cycle is charged to the new period. An
+BUDGET_PERIOD cycles. The scheduler's period starts 37 cycles before req_ready
+rises after a core reset, so the first reload is in cycle 218 when the first
+cycle of req_ready is cycle 0 (the cycle in which the slot counter is first
+0). A grant in the reload cycle is charged to the new period. An
 exhausted budget holds back only its own requester's misses. A writeback is
 never held by a budget, because its victim buffer would otherwise block the
 misses of every requester in that bank.
@@ -599,7 +613,10 @@ at most 4 x FILL_LINES reads and 4 x FILL_LINES writes are outstanding.
   reset has ended. From then on they are low only while the mem-to-core
   FIFOs lack room for a beat, which never happens in operation, because at
   most 4 x FILL_LINES reads of four beats are outstanding. While the memory
-  side drops the R and B beats of a core reset, both are high.
+  side drops the R and B beats of a core reset, both are high. Both are also
+  low during a core reset, from the last response of its outstanding
+  transactions until the memory side runs again after the FIFO handshake. No
+  transaction is open then.
 * R beats of different IDs may interleave. Beats of one ID arrive in order.
 * An R beat with a nonzero axi_rresp marks the whole refill as failed. The
   line is not installed and the miss is answered with rsp_error.
@@ -780,6 +797,13 @@ under the check byte of the true data. While the tag parity bit is set, every
 refilled tag is stored with its parity bit inverted. Software sets the mode,
 writes, and clears it.
 
+A write hit's word takes the mode in force at its lookup. The error is
+planted when the word is merged into the pending-write entries, a lookup
+that reads the word through an entry sees it as it will be stored, and the
+write-back stores it so even when the mode has changed in between. A write
+hit looked up before a packet's slot and written back after its response
+therefore keeps the old mode. A refill takes the mode of its refill slot.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
@@ -834,16 +858,17 @@ puts back a stale tag.
 Some accesses must wait for another requester's work on the same line. Such
 an access keeps its place in the request register, gives no response and
 changes nothing. Its whole lookup is repeated in each usable slot of its
-requester on the bank, where it can hit, miss or wait again. An access waits
-while any of these holds:
+requester on the bank, where it can hit, miss or wait again. An access that
+misses waits while any of these holds:
 
 * another requester's miss of the same line is outstanding, from that miss's
-  lookup to its response,
+  lookup to 2 cycles after its last slot (its refill slot, or the slot that
+  answers it with rsp_error),
 * another requester's miss holds the line as its dirty victim and has not
   yet read it into a victim buffer,
 * a victim buffer holds the line, from the victim read to the writeback's B
   response,
-* it misses and no way qualifies as its victim (see `Cache`_).
+* no way qualifies as its victim (see `Cache`_).
 
 .. list-table::
    :header-rows: 1
@@ -869,18 +894,18 @@ while any of these holds:
        buffer, written back and its B response received, and is then fetched
        again
    * - an access to a line that is being filled for another requester
-     - waits until that miss is answered, then hits in its next usable slot,
-       or misses anew when the refill failed
+     - waits until that miss's refill slot, then hits in its next usable
+       slot, or, when the refill failed, misses anew in a usable slot that
+       starts 3 or more cycles after the slot that answers that miss
    * - two misses in one set whose way masks overlap
-     - never take the same way, because another miss's victim is not a
-       victim
+     - never hold the same way at once
    * - a miss whose victim holds another requester's pending write
      - takes the victim at once, which counts as dirty. The victim read
        waits until the pending writes of the line are written back, so the
        writeback carries their data
    * - a configuration change in mid-traffic
      - takes effect as given under `Configuration registers`_, and the order
-       against work between the packet's slot and its response is free
+       against work from the packet's slot to its response is free
    * - responses of one requester on different banks
      - any order, told apart by the tag
    * - accesses of one requester to one bank
@@ -915,9 +940,12 @@ the core-to-mem FIFO during the reset are dropped, and the scheduler makes no
 grant. Misses not yet granted keep waiting, hits and write hits go on, and
 the ports keep accepting requests.
 
-The memory side stops the scheduler and the refill delivery within about 3
-core_clk cycles of mem_rst_n falling, and the banks see the reset 2 cycles
-later and for at least 16 cycles. The memory domain runs again only after
+The memory side stops the scheduler and the refill delivery within 3 mem_clk
+cycles and then 3 core_clk cycles of mem_rst_n falling (up to 6.4 core_clk
+cycles at 900 MHz), because the reset crosses two synchronizer flops and a
+state register on mem_clk, then two synchronizer flops and the run register
+on core_clk. The banks see the reset 2 cycles later and for at least 16
+cycles. The memory domain runs again only after
 every bank has answered its granted misses and freed its victim buffers, and
 the FIFO handshake has emptied both FIFOs, so no late R beat can reach a
 reused fill entry. The DRAM controller
