@@ -1578,6 +1578,7 @@ module ordesa_llc_tb;
     case_three_misses_one_bank();
     case_one_way_two_misses();
     case_shared_mask_victims();
+    case_victim_after_no_victim();
     case_miss_on_victim_line();
     case_victim_made_dirty();
     case_victim_with_pending_write();
@@ -1978,6 +1979,62 @@ module ordesa_llc_tb;
     end
     configure(16'h0100, 64'h01);
     configure(16'h0108, 64'h02);
+    wait_all_idle();
+  endtask
+
+  // victim_after_no_victim: requester 1 may take only way 3, which requester
+  // 3's held refill keeps, so its lookup chooses no way. Requester 2 looks up
+  // a cycle later with ways 0 and 1 and its pointer at way 0, and must take
+  // way 0, since no way was chosen one cycle earlier.
+  task automatic case_victim_after_no_victim();
+    bit [31:0] first;
+    bit [31:0] second;
+    longint    t;
+    progress("case victim_after_no_victim");
+    mask_union[1] |= 8'h08;
+    mask_union[2] |= 8'h03;
+    mask_union[4] |= 8'h02;
+    configure(16'h0108, 64'h08);
+    configure(16'h0110, 64'h03);
+    configure(16'h0120, 64'h02);
+    wait_all_idle();
+
+    // Leave dirty lines in ways 0 and 1
+    first = case_line(16, 0, 11);
+    second = case_line(16, 1, 11);
+    write(0, first, 64'h0000_0000_0016_0000);
+    write(4, second, 64'h0000_0000_0016_0001);
+    wait_all_idle();
+
+    // Hold requester 3's refill into way 3, then miss with requesters 1 and 2
+    dram_r_hold = 1;
+    read(3, case_line(16, 2, 11));
+    wait_for_reads("victim_after_no_victim", case_line(16, 2, 11), 1);
+    t = next_entry(1, cycle + 12);
+    timed_read(1, case_line(16, 3, 11), t);
+    timed_read(2, case_line(16, 4, 11), t + 1);
+    wait_for_reads("victim_after_no_victim", case_line(16, 4, 11), 1);
+    wait_cycles(20);
+    dram_r_hold = 0;
+    check_timed_pops("victim_after_no_victim");
+
+    // Check which dirty line requester 2 evicted
+    for (int i = 0; i < 2000 && (writes_of(first) + writes_of(second) == 0 || dram_writes_open != 0); i++)
+      wait_cycles(1);
+    if (writes_of(second) != 0)
+      fail($sformatf("victim_after_no_victim: requester 2, a cycle after requester 1's lookup that chose no way, took way 1 and wrote back %08h, not way 0 with %08h",
+                     second, first));
+    expect_writeback("victim_after_no_victim", first, 1, 64'h0000_0000_0016_0000);
+    read(0, first);
+    read(4, second);
+    wait_all_idle();
+    expect_reads("victim_after_no_victim", first, 2);
+    expect_reads("victim_after_no_victim", second, 1);
+
+    // Restore the way masks
+    configure(16'h0108, 64'h02);
+    configure(16'h0110, 64'h04);
+    configure(16'h0120, 64'h10);
     wait_all_idle();
   endtask
 
@@ -3208,6 +3265,8 @@ module ordesa_llc_tb;
 
     case_tag_parity_dirty_way();
     case_victim_double_error();
+    case_refill_tag_inject();
+    case_refused_write_clean_victim();
   endtask
 
   // tag_parity_error, dirty way: the line's address is lost, so the way is
@@ -3321,6 +3380,113 @@ module ordesa_llc_tb;
     expect_reads("victim_double_error", kept, 1);
     if (writes_of(kept) != 0)
       fail("victim_double_error: the line with a double error was written back");
+  endtask
+
+  // refill_tag_inject: a refill's tag takes the tag parity mode in force at
+  // its refill slot. The R beats are held while ECC_INJECT changes between
+  // the miss's lookup and its refill, in both directions. The set of the bad
+  // tag stays spoiled until a core reset.
+  task automatic case_refill_tag_inject();
+    for (int variant = 0; variant < 2; variant++) begin
+      bit        set_late;
+      bit [31:0] line;
+      int        tag;
+      set_late = variant == 0;
+      line = case_line(18, variant, 3 + variant);
+      progress($sformatf("case refill_tag_inject, tag parity %s between lookup and refill",
+                         set_late ? string'("set") : string'("cleared")));
+      if (!set_late) begin
+        configure(16'h0300, 64'h14);
+        wait_idle(0);
+      end
+
+      // Change the mode while the write miss waits for its R beats
+      dram_r_hold = 1;
+      write(3, line, 64'h0000_0000_0018_0000 | 64'(variant));
+      wait_for_reads("refill_tag_inject", line, 1);
+      configure(16'h0300, set_late ? 64'h14 : 64'h0);
+      wait_idle(0);
+      dram_r_hold = 0;
+      wait_idle(3);
+      if (set_late) begin
+        configure(16'h0300, 64'h0);
+        wait_idle(0);
+      end
+
+      read(5, line, 0, EXPECT_EITHER);
+      tag = last_tag(5);
+      wait_idle(5);
+      if (set_late && !inflight[5][tag].response_error)
+        fail($sformatf("refill_tag_inject: the read of %08h returned data, but its refill came after the tag parity bit was set and must store a bad tag",
+                       line));
+      if (!set_late && inflight[5][tag].response_error)
+        fail($sformatf("refill_tag_inject: the read of %08h got rsp_error, but its refill came after the tag parity bit was cleared and must store a good tag",
+                       line));
+    end
+  endtask
+
+  // refused_write_clean_victim: a write refused for a double error, one to
+  // three cycles ahead of a miss that takes its line as the victim, leaves
+  // the line clean, so the miss drops it without a victim read
+  function automatic bit [31:0] refused_line(int distance, int line);
+    return case_line(17, 4 * distance + line, 27 + distance);
+  endfunction
+
+  task automatic case_refused_write_clean_victim();
+    progress("case refused_write_clean_victim");
+
+    // Fill each line A clean with a double error in every word. Whether the
+    // refill's own answer reports the planted error is left open.
+    configure(16'h0300, 64'h12);
+    wait_idle(0);
+    for (int distance = 1; distance <= 3; distance++)
+      read(distance, refused_line(distance, 0), 0, EXPECT_EITHER);
+    wait_all_idle();
+    configure(16'h0300, 64'h0);
+    wait_idle(0);
+
+    for (int distance = 1; distance <= 3; distance++) begin
+      bit [31:0] a;
+      int        tags [4];
+      longint    t;
+      string     ahead;
+      a = refused_line(distance, 0);
+      ahead = distance == 1 ? "1 cycle" : $sformatf("%0d cycles", distance);
+      progress($sformatf("refused_write_clean_victim: write refused %s ahead of the miss", ahead));
+
+      // Write A from requester 0 and miss on B in the set from requester d
+      t = next_entry(0, cycle + 12);
+      timed_write(0, word_of(a, 1), 64'h0000_0000_0017_0001, 8'hFF, t);
+      send_queue[0][send_queue[0].size() - 1].expect_error = EXPECT_ERROR;
+      timed_read(distance, refused_line(distance, 1), t + distance);
+      send_queue[distance][send_queue[distance].size() - 1].expect_error = EXPECT_EITHER;
+      tags[0] = last_tag(distance);
+      check_timed_pops("refused_write_clean_victim");
+
+      // Miss on C in the set, then read A from requester 4
+      read(distance, refused_line(distance, 2), 0, EXPECT_EITHER);
+      tags[1] = last_tag(distance);
+      wait_idle(distance);
+
+      // Check the refused word too, which must be as it was
+      unknown_word[word_index(word_of(a, 1))] = 0;
+      read(4, a, 0, EXPECT_EITHER);
+      tags[2] = last_tag(4);
+      read(4, word_of(a, 1), 0, EXPECT_EITHER);
+      tags[3] = last_tag(4);
+      wait_idle(4);
+
+      for (int i = 0; i < 2; i++)
+        if (inflight[distance][tags[i]].response_error)
+          fail($sformatf("refused_write_clean_victim: requester %0d's miss on %08h got rsp_error, with a write to its clean victim %08h refused %s ahead",
+                         distance, refused_line(distance, 1 + i), a, ahead));
+      if (inflight[4][tags[2]].response_error || inflight[4][tags[3]].response_error)
+        fail($sformatf("refused_write_clean_victim: requester 4's read of %08h got rsp_error, so the clean victim stayed cached",
+                       a));
+      expect_reads("refused_write_clean_victim", a, 2);
+      if (writes_of(a) != 0)
+        fail($sformatf("refused_write_clean_victim: the clean line %08h was written back", a));
+    end
   endtask
 
   // Drop everything in flight on the requester side at a core reset
