@@ -1443,6 +1443,7 @@ module ordesa_llc_tb;
     case_miss_grant_twice();
     case_writeback_out_of_budget();
     case_miss_pointer_per_bank();
+    case_write_responses_in_a_row();
     set_budgets(64);
     dram_profile(40, 10, 60, 4, 40, 30, 1);
     for (int r = 0; r < REQUESTERS; r++) begin
@@ -2373,6 +2374,71 @@ module ordesa_llc_tb;
     expect_reads("miss_during_writeback", a, 2);
   endtask
 
+  // write_responses_in_a_row: eight writebacks, two per bank, wait for their
+  // B responses, which the DRAM then gives in eight consecutive cycles.
+  // axi_bready must stay high throughout. The monitor fails at the first low
+  // cycle, ahead of the DRAM model's RREADY and BREADY comparison.
+  bit     bready_watch = 0;
+  int     b_taken = 0;
+  longint first_b_cycle = 0;
+  longint last_b_cycle = 0;
+
+  always @(posedge mem_clk) begin
+    if (bready_watch && mem_rst_n) begin
+      if (axi_bready !== 1'b1)
+        fail($sformatf("write_responses_in_a_row: axi_bready low in mem_clk cycle %0d while the memory side runs, with %0d of the eight held B responses taken (the last in cycle %0d)",
+                       dram.mem_cycle, b_taken, last_b_cycle));
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+        if (b_taken == 0)
+          first_b_cycle = dram.mem_cycle;
+        last_b_cycle = dram.mem_cycle;
+        b_taken++;
+      end
+    end
+  end
+
+  function automatic bit [31:0] held_line(int requester, int fresh);
+    return make_addr(19'h01110 + 19'(8 * fresh + requester), 15, requester % BANKS, requester);
+  endfunction
+
+  task automatic case_write_responses_in_a_row();
+    progress("case write_responses_in_a_row");
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+
+    // Leave one dirty line in the own way of every requester
+    for (int r = 0; r < REQUESTERS; r++)
+      write(r, held_line(r, 0), 64'hB0B0_0000_0000_0000 | 64'(r));
+    wait_all_idle();
+    for (int i = 0; i < 2000 && dram_writes_open != 0; i++)
+      wait_cycles(1);
+
+    // Evict them all while the DRAM holds every B response
+    dram_b_hold = 1;
+    for (int r = 0; r < REQUESTERS; r++)
+      read(r, held_line(r, 1));
+    wait_all_idle();
+    for (int i = 0; i < 2000 && dram_writes_open < 8; i++)
+      wait_cycles(1);
+    if (dram_writes_open != 8)
+      fail($sformatf("write_responses_in_a_row: %0d writebacks wait for their B response, not eight", dram_writes_open));
+
+    // Release the responses and watch BREADY
+    b_taken = 0;
+    bready_watch = 1;
+    dram_b_hold = 0;
+    for (int i = 0; i < 200 && dram_writes_open != 0; i++)
+      wait_cycles(1);
+    wait_cycles(20);
+    bready_watch = 0;
+    progress($sformatf("write_responses_in_a_row: %0d B responses taken in mem_clk cycles %0d to %0d",
+                       b_taken, first_b_cycle, last_b_cycle));
+    if (b_taken != 8 || last_b_cycle - first_b_cycle != 7)
+      fail($sformatf("write_responses_in_a_row: %0d B responses over mem_clk cycles %0d to %0d, not eight in a row",
+                     b_taken, first_b_cycle, last_b_cycle));
+    for (int r = 0; r < REQUESTERS; r++)
+      expect_writeback("write_responses_in_a_row", held_line(r, 0), 1, 64'hB0B0_0000_0000_0000 | 64'(r));
+  endtask
+
   // miss_grant_twice: misses offered by one bank in consecutive cycles
   task automatic case_miss_grant_twice();
     longint t;
@@ -2581,6 +2647,79 @@ module ordesa_llc_tb;
     wait_all_idle();
   endtask
 
+  // hit_after_wait: requester 1 holds bank 0 in entries 1, 6, 8 and 9. Its
+  // read of a line that requester 3 is fetching waits and then hits in entry
+  // 1, whose hit report frees the bank for the miss popped in entry 6. The
+  // read behind that miss must wait for the miss's response.
+  function automatic slot_table_t crowded_table();
+    slot_table_t table_bits;
+    table_bits = default_table();
+    table_bits[16 * 6 +: 4] = {1'b1, 3'd1};
+    table_bits[16 * 8 +: 4] = {1'b1, 3'd1};
+    return table_bits;
+  endfunction
+
+  task automatic case_hit_after_wait();
+    bit [31:0] fetched;
+    bit [31:0] missed;
+    bit [31:0] cached;
+    int        wait_tag;
+    int        miss_tag;
+    int        hit_tag;
+    longint    t;
+    longint    miss_answer;
+    longint    expected;
+    progress("case hit_after_wait");
+    if (!table_legal(crowded_table()))
+      fail("hit_after_wait: the slot table of the case is not legal");
+    fetched = case_line(16, 0, 12);
+    missed = case_line(16, 1, 13);
+    cached = case_line(16, 2, 14);
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+    write_shadow(crowded_table());
+    commit_table(crowded_table());
+    wait_cycles(80);
+    read(1, cached);
+    wait_all_idle();
+
+    // Requester 3 misses in entry 3, and requester 1 meets it in entry 6
+    t = next_entry(3, cycle + 12);
+    timed_read(3, fetched, t);
+    timed_read(1, word_of(fetched, 1), t + 3);
+    wait_tag = last_tag(1);
+    read(1, missed);
+    miss_tag = last_tag(1);
+    read(1, word_of(cached, 1));
+    hit_tag = last_tag(1);
+
+    // Wait for the miss, then give the read behind it a round and a half
+    while ((send_queue[1].size() > 0 || inflight_live[1][miss_tag]) && cycle < t + 2000)
+      wait_cycles(1);
+    if (inflight_live[1][miss_tag])
+      fail($sformatf("hit_after_wait: requester 1 read of %08h (tag %0d), behind the waiting read, got no response",
+                     missed, miss_tag));
+    miss_answer = response_cycle(1, miss_tag);
+    wait_cycles(24);
+    if (inflight_live[1][hit_tag])
+      fail($sformatf("hit_after_wait: requester 1 read of cached %08h (tag %0d) got no response in the 24 cycles after the miss ahead of it was answered in cycle %0d (waiting read answered in cycle %0d)",
+                     word_of(cached, 1), hit_tag, miss_answer, response_cycle(1, wait_tag)));
+
+    // Check the hit popped at or after the miss's response
+    expected = next_slot(1, 0, miss_answer) + RESPONSE_CYCLE;
+    if (response_cycle(1, hit_tag) != expected)
+      fail($sformatf("hit_after_wait: requester 1 read of cached %08h answered in cycle %0d, not in cycle %0d (cycle 8 of its first slot at or after the miss answered in cycle %0d)",
+                     word_of(cached, 1), response_cycle(1, hit_tag), expected, miss_answer));
+    check_timed_pops("hit_after_wait");
+    expect_reads("hit_after_wait", fetched, 1);
+    progress($sformatf("hit_after_wait: waiting read answered in cycle %0d, miss in cycle %0d, hit in cycle %0d",
+                       response_cycle(1, wait_tag), miss_answer, response_cycle(1, hit_tag)));
+
+    // Restore the default table
+    write_shadow(default_table());
+    commit_table(default_table());
+    wait_all_idle();
+  endtask
+
   // refill_error_dirty_victim: a failed refill puts its dirty victim back
   task automatic case_refill_error_dirty_victim();
     bit [31:0] a;
@@ -2697,6 +2836,7 @@ module ordesa_llc_tb;
     wait (workers == 0);
     wait_all_idle();
     case_owed_work_close_slots();
+    case_hit_after_wait();
 
     // One requester out of budget holds back only itself (OP-4)
     progress("OP-4: requester 0 spends its budget, requester 5 misses on the same bank");
