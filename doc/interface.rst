@@ -312,8 +312,10 @@ Outstanding accesses
 Each requester has at most one outstanding access on each bank. An access
 popped in cycle *s* is outstanding on its bank until either of these:
 
-* the bank reports it as a read hit (in cycle s+4), after which *r* can pop
-  another access to that bank in a slot that starts in cycle s+5 or later,
+* the bank reports it as a read hit in cycle 4 of the slot whose lookup
+  hits (cycle s+4 for the popping slot, or of a later slot for an access
+  that waited), after which *r* can pop another access to that bank in a
+  slot that starts one cycle after the report or later,
 * its response is shown in cycle *c*, after which *r* can pop another access
   to that bank in a slot that starts in cycle *c* or later.
 
