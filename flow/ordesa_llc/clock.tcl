@@ -176,7 +176,7 @@ report_corners "tree built"
 # Hold the nets that cross a bank on their strong drivers during repair
 # Repair would otherwise split a crossing through the rows beside the bank,
 # and send the net along the channels, as at placement.
-set crossings [hold_bank_crossings BUFx12f_ASAP7_75t_R]
+set crossings [hold_bank_crossings BUFx24_ASAP7_75t_R]
 set fill_buffers [get_cells fill_split*]
 set_dont_touch $fill_buffers
 

@@ -136,7 +136,11 @@ proc compare_box_y {a b} {
 # Drive each net that crosses a bank from north to south with one strong buffer
 # Repair would otherwise split the crossing with buffers in the nearest free
 # rows, which are beside the bank, and send the net along the channels. The
-# nets are held from repair until the placement is legal.
+# nets are held from repair until the placement is legal. The layouts pass
+# the kit's strongest buffer (BUFx24): a crossing of u_bank3 runs about
+# 200 um, nearly all on M7, and sign-off's extraction gave its far load
+# 331 ps of slew behind a BUFx12f (limit 320 ps), where the layout's own
+# extraction gave 197 ps.
 proc hold_bank_crossings {buffer_cell} {
   set block [ord::get_db_block]
   set boxes [lmap bank [instances_of llc_bank] { $bank getBBox }]

@@ -31,7 +31,7 @@ stitch_scan_chains [list \
   $results/scan_chains.rpt
 
 # Give each net across a bank one strong driver
-set crossings [hold_bank_crossings BUFx12f_ASAP7_75t_R]
+set crossings [hold_bank_crossings BUFx24_ASAP7_75t_R]
 
 # Buffer high fan-out nets such as scan_en and the reset tree
 estimate_parasitics -placement

@@ -48,7 +48,7 @@ report_corners "global route"
 # repairs. Repair would otherwise split a crossing through the rows beside
 # the bank, and send the net along the channel between u_bank0 and u_bank3.
 global_route -start_incremental
-set crossings [hold_bank_crossings BUFx12f_ASAP7_75t_R]
+set crossings [hold_bank_crossings BUFx24_ASAP7_75t_R]
 set fill_buffers [get_cells fill_split*]
 set_dont_touch $fill_buffers
 
