@@ -19,6 +19,8 @@ LEVELS := llc_bank ordesa_llc
 SIGNOFF_JOBS ?= 7
 ECO_SIGNOFF_JOBS ?= 7
 RELEASE_JOBS ?= 7
+# Extra arguments of the whole sign-off runs, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 BANK_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS),faults
 CI_DIR := build/ci
@@ -187,12 +189,12 @@ views: final-llc_bank views-llc_bank final-ordesa_llc views-ordesa_llc picture-l
 
 signoff-llc_bank: final-llc_bank
 	@mkdir -p build/signoff
-	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) | tee build/signoff/llc_bank.log
+	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff/llc_bank.log
 	@grep -q "^SIGNOFF PASS" build/signoff/llc_bank.log
 
 signoff-ordesa_llc: final-ordesa_llc views-llc_bank
 	@mkdir -p build/signoff
-	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) | tee build/signoff/ordesa_llc.log
+	signoff run signoff/ordesa_llc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff/ordesa_llc.log
 	@grep -q "^SIGNOFF PASS" build/signoff/ordesa_llc.log
 
 # Judge every level of both revisions at the release bars, on the build that

@@ -170,11 +170,11 @@ eco-timing-ordesa_llc: $(TOP_ECO)/start.odb $(TOP_ECO)/final.odb eco/timing.tcl 
 # Each run writes build/eco/NAME/signoff. The top's configuration finds the
 # bank's report there.
 eco-signoff-llc_bank: eco-views-llc_bank eco-timing-llc_bank
-	signoff run signoff/llc_bank_eco.toml -j $(SIGNOFF_JOBS) --out $(BANK_ECO)/signoff | tee $(BANK_ECO)/signoff.log
+	signoff run signoff/llc_bank_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BANK_ECO)/signoff | tee $(BANK_ECO)/signoff.log
 	@grep -q "^SIGNOFF PASS" $(BANK_ECO)/signoff.log
 
 eco-signoff-ordesa_llc: eco-views-ordesa_llc eco-timing-ordesa_llc
-	signoff run signoff/ordesa_llc_eco.toml -j $(SIGNOFF_JOBS) --out $(TOP_ECO)/signoff | tee $(TOP_ECO)/signoff.log
+	signoff run signoff/ordesa_llc_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(TOP_ECO)/signoff | tee $(TOP_ECO)/signoff.log
 	@grep -q "^SIGNOFF PASS" $(TOP_ECO)/signoff.log
 
 # Count each level's changes and check what the ECO froze
