@@ -37,23 +37,23 @@ Levels
      - Layers
    * - top
      - ordesa_llc
-     - 17,278
-     - 44,258
+     - 17,224
+     - 42,164
      - 8 fakeregfile_64x64, 4 fakeregfile_128x64
      - M1 to M7
    * - bank partition
      - llc_bank, as u_bank0 to u_bank3
-     - 25,477 each
-     - 33,689 each
+     - 25,731 each
+     - 34,128 each
      - 4 fakeram_256x128, 1 fakeram_256x64, 4 fakeram_32x46
      - M1 to M6
 
 Cells are standard cells without the SRAMs, taps and fill. Synthesis gives
-119,186 cells and 48 SRAMs in all, against about 109,000 cells planned as
+120,148 cells and 48 SRAMs in all, against about 109,000 cells planned as
 placed. About 6,300 of the synthesized cells are the victim buffers' word
-checks, added after the second review of the plan. The routed layouts
-(commit 9efee14, RTL 6a5de55) hold 179,014 cells. Over half of the 59,828
-cells added is hold repair at the fast corner, into the SRAMs and register
+checks, added after the second review of the plan. The routed layouts of
+commit 610c1d1 hold 178,676 cells. In the layouts of commit 9efee14, which
+held 179,014, over half of the 59,828 cells added was hold repair at the fast corner, into the SRAMs and register
 files with their 50 ps hold, along the scan chains and behind inputs with no
 minimum delay, and most of the rest buffers the top's long nets, among them
 about 6,000 cures for crosstalk noise. No limit asks for those, but the
@@ -343,11 +343,13 @@ Bank outline
      - 9
      - 6,592.5
 
-Synthesis of the bank gives 25,477 cells besides the nine SRAMs, 8,092 of
-them flops, with about 4,350 um2 of cell area. Routed, the bank holds 33,689
+Synthesis of the bank gives 25,731 cells besides the nine SRAMs, 8,112 of
+them flops, with about 4,384 um2 of cell area. Routed, the bank holds 34,128
 cells without taps and fill. At 53% starting utilization
 (synthesized cells plus macros over the core area, as the project's own
-script measures it) the core needs about 10,946 / 0.53 = 20,650 um2. The
+script measures it) the netlist at RTL freeze needed a core of about
+10,946 / 0.53 = 20,650 um2. The core width was kept when the RTL was later
+repaired, and the repaired netlist's 10,976 um2 fill it to 53.1%. The
 eight word checks of the victim buffer (see the interface specification,
 section ECC and errors) account for about 1,600 of those cells.
 
@@ -355,10 +357,10 @@ The height is set by two stacked 84 um data macros with a 3.5 um channel
 above and below and two rows (0.54 um) between them, 175.77 um on the
 0.27 um rows, so utilization sets only the width. Abutted, the upper macro's
 lowest pin stood 48 nm from the lower macro's M4 obstruction, inside the
-72 nm that wide metal needs. The core is 117.504 x 175.770 um (53.0%) on the
+72 nm that wide metal needs. The core is 117.504 x 175.770 um on the
 0.054 um site grid, and the die, with a 1.08 um margin on every edge, is
-119.664 x 177.930 um. Placed, the bank is at 56.8%, and 59.5% after the
-tree and repairs.
+119.664 x 177.930 um. The repaired netlist starts at 53.1%, is at 57.0%
+placed, and at 59.9% after the tree and repairs.
 
 Two data macros stand on each of the west and east edges, and the east pair
 is mirrored so that the pins of all four (left edge, M4) face the central
@@ -411,8 +413,8 @@ are rounded to 0.1 um.
 
 The box is 201,209 um2, the notch 50,532 um2 and the L 150,677 um2. The four
 bank dies take 85,167 um2, so the top owns 65,510 um2 (43%), because four
-equal partitions do not tile three quadrants. The top's 17,278 synthesized
-cells (44,258 routed) and 12 macros fill only a small part of that, so the
+equal partitions do not tile three quadrants. The top's 17,224 synthesized
+cells (42,164 routed) and 12 macros fill only a small part of that, so the
 top is sized by its wiring, not by its cells.
 
 Each micron added to the band or to the strip under u_bank2 adds two to the
@@ -835,16 +837,16 @@ these counts, the nine SRAMs included:
      - 23,912
      - 912 over
 
-With the word checks, the bank synthesizes to 25,477 cells and the nine
-SRAMs, and its routed layout holds 33,689 cells (see `Levels`_).
+With the word checks, the bank synthesizes to 25,731 cells and the nine
+SRAMs, and its routed layout holds 34,128 cells (see `Levels`_).
 
 The miss bound in the interface specification uses FILL_LINES = 2. When you
 change it, run ``python3 model/ordesa_llc.py --bound F 0 0`` and carry the new
 bound into the interface specification (section Miss latency bound).
 
-The bank outline follows from the synthesized area (see `Bank outline`_),
-and the band's and strips' sizes from the first global route (see
-`Channels and strips`_). These are the placed results so far. The timing
+The bank outline followed from the synthesized area at RTL freeze and has
+been kept since (see `Bank outline`_), and the band's and strips' sizes
+came from the first global route (see `Channels and strips`_). These are the placed results so far. The timing
 figures rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
@@ -858,7 +860,7 @@ figures rest on the typical-only SRAM views and are estimates.
      - core 117.504 x 175.770, die 119.664 x 177.930
      - box 381.186 x 527.850, L-shaped
    * - utilization, start and placed
-     - 53.0% and 56.8%
+     - 53.1% and 57.0%
      - not applicable
    * - scan chains
      - 4 of about 1,980 flops
