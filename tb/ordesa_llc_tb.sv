@@ -3567,9 +3567,11 @@ module ordesa_llc_tb;
 
   // refused_write_clean_victim: a write refused for a double error, one to
   // three cycles ahead of a miss that takes its line as the victim, leaves
-  // the line clean, so the miss drops it without a victim read
-  function automatic bit [31:0] refused_line(int distance, int line);
-    return case_line(17, 4 * distance + line, 27 + distance);
+  // the line clean, so the miss drops it without a victim read. Every bank
+  // runs the three distances in sets 28 to 30, because earlier cases of the
+  // run leave sets 3, 24, 26 and 27 spoiled in some banks.
+  function automatic bit [31:0] refused_line(int bank, int distance, int line);
+    return make_addr(19'h01000 + 19'(16 * 17 + 4 * distance + line), 27 + distance, bank, 0);
   endfunction
 
   task automatic case_refused_write_clean_victim();
@@ -3577,56 +3579,58 @@ module ordesa_llc_tb;
 
     // Fill each line A clean with a double error in every word. Whether the
     // refill's own answer reports the planted error is left open.
-    configure(16'h0300, 64'h12);
+    configure(16'h0300, 64'hF2);
     wait_idle(0);
-    for (int distance = 1; distance <= 3; distance++)
-      read(distance, refused_line(distance, 0), 0, EXPECT_EITHER);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int distance = 1; distance <= 3; distance++)
+        read(distance, refused_line(bank, distance, 0), 0, EXPECT_EITHER);
     wait_all_idle();
     configure(16'h0300, 64'h0);
     wait_idle(0);
 
-    for (int distance = 1; distance <= 3; distance++) begin
-      bit [31:0] a;
-      int        tags [4];
-      longint    t;
-      string     ahead;
-      a = refused_line(distance, 0);
-      ahead = distance == 1 ? "1 cycle" : $sformatf("%0d cycles", distance);
-      progress($sformatf("refused_write_clean_victim: write refused %s ahead of the miss", ahead));
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int distance = 1; distance <= 3; distance++) begin
+        bit [31:0] a;
+        int        tags [4];
+        longint    t;
+        string     ahead;
+        a = refused_line(bank, distance, 0);
+        ahead = distance == 1 ? "1 cycle" : $sformatf("%0d cycles", distance);
+        progress($sformatf("refused_write_clean_victim: write refused %s ahead of the miss on bank %0d", ahead, bank));
 
-      // Write A from requester 0 and miss on B in the set from requester d
-      t = next_entry(0, cycle + 12);
-      timed_write(0, word_of(a, 1), 64'h0000_0000_0017_0001, 8'hFF, t);
-      send_queue[0][send_queue[0].size() - 1].expect_error = EXPECT_ERROR;
-      timed_read(distance, refused_line(distance, 1), t + distance);
-      send_queue[distance][send_queue[distance].size() - 1].expect_error = EXPECT_EITHER;
-      tags[0] = last_tag(distance);
-      check_timed_pops("refused_write_clean_victim");
+        // Write A from requester 0 and miss on B in the set from requester d
+        t = next_slot(0, bank, cycle + 12);
+        timed_write(0, word_of(a, 1), 64'h0000_0000_0017_0001, 8'hFF, t);
+        send_queue[0][send_queue[0].size() - 1].expect_error = EXPECT_ERROR;
+        timed_read(distance, refused_line(bank, distance, 1), t + distance);
+        send_queue[distance][send_queue[distance].size() - 1].expect_error = EXPECT_EITHER;
+        tags[0] = last_tag(distance);
+        check_timed_pops("refused_write_clean_victim");
 
-      // Miss on C in the set, then read A from requester 4
-      read(distance, refused_line(distance, 2), 0, EXPECT_EITHER);
-      tags[1] = last_tag(distance);
-      wait_idle(distance);
+        // Miss on C in the set, then read A from requester 4
+        read(distance, refused_line(bank, distance, 2), 0, EXPECT_EITHER);
+        tags[1] = last_tag(distance);
+        wait_idle(distance);
 
-      // Check the refused word too, which must be as it was
-      unknown_word[word_index(word_of(a, 1))] = 0;
-      read(4, a, 0, EXPECT_EITHER);
-      tags[2] = last_tag(4);
-      read(4, word_of(a, 1), 0, EXPECT_EITHER);
-      tags[3] = last_tag(4);
-      wait_idle(4);
+        // Check the refused word too, which must be as it was
+        unknown_word[word_index(word_of(a, 1))] = 0;
+        read(4, a, 0, EXPECT_EITHER);
+        tags[2] = last_tag(4);
+        read(4, word_of(a, 1), 0, EXPECT_EITHER);
+        tags[3] = last_tag(4);
+        wait_idle(4);
 
-      for (int i = 0; i < 2; i++)
-        if (inflight[distance][tags[i]].response_error)
-          fail($sformatf("refused_write_clean_victim: requester %0d's miss on %08h got rsp_error, with a write to its clean victim %08h refused %s ahead",
-                         distance, refused_line(distance, 1 + i), a, ahead));
-      if (inflight[4][tags[2]].response_error || inflight[4][tags[3]].response_error)
-        fail($sformatf("refused_write_clean_victim: requester 4's read of %08h got rsp_error, so the clean victim stayed cached",
-                       a));
-      expect_reads("refused_write_clean_victim", a, 2);
-      if (writes_of(a) != 0)
-        fail($sformatf("refused_write_clean_victim: the clean line %08h was written back", a));
-    end
+        for (int i = 0; i < 2; i++)
+          if (inflight[distance][tags[i]].response_error)
+            fail($sformatf("refused_write_clean_victim: requester %0d's miss on %08h in bank %0d got rsp_error, with a write to its clean victim %08h refused %s ahead",
+                           distance, refused_line(bank, distance, 1 + i), bank, a, ahead));
+        if (inflight[4][tags[2]].response_error || inflight[4][tags[3]].response_error)
+          fail($sformatf("refused_write_clean_victim: requester 4's read of %08h in bank %0d got rsp_error, so the clean victim stayed cached",
+                         a, bank));
+        expect_reads("refused_write_clean_victim", a, 2);
+        if (writes_of(a) != 0)
+          fail($sformatf("refused_write_clean_victim: the clean line %08h in bank %0d was written back", a, bank));
+      end
   endtask
 
   // Drop everything in flight on the requester side at a core reset
