@@ -1583,6 +1583,7 @@ module ordesa_llc_tb;
     case_miss_on_victim_line();
     case_victim_made_dirty();
     case_victim_with_pending_write();
+    case_victim_read_other_way_write();
     pending_write_every_way();
     case_miss_during_writeback();
     two_writes_one_quarter();
@@ -2103,6 +2104,97 @@ module ordesa_llc_tb;
     check_timed_pops("victim_with_pending_write");
     expect_writeback("victim_with_pending_write", a, 1, 64'h9);
     read(2, a);
+    wait_all_idle();
+  endtask
+
+  // victim_read_other_way_write: requester 1's write hits in way 0 around the
+  // victim read of requester 4's dirty line in way 4 of the same set, and
+  // must not move that miss's response. The R beats are released one cycle
+  // after a slot of requester 4, so that the last beat reaches the bank about
+  // four cycles clear of a slot boundary on either side.
+  task automatic case_victim_read_other_way_write();
+    bit [31:0] other;
+    bit [31:0] victim;
+    bit [31:0] fresh;
+    longint    t;
+    longint    released;
+    longint    victim_offset;
+    longint    write_slot;
+    int        tag;
+    int        latency;
+    int        reference;
+    int        offsets [3] = '{-11, -3, 5};
+    string     placement;
+    progress("case victim_read_other_way_write");
+    dram_profile(100, 4, 0, 4, 0, 0, 0);
+    mask_union[1] |= 8'h01;
+    configure(16'h0108, 64'h01);
+    wait_all_idle();
+
+    // Bring the other line into way 0 and leave a dirty line in way 4
+    other = case_line(19, 0, 9);
+    victim = case_line(19, 1, 9);
+    read(1, other);
+    write(4, victim, 64'h0000_0000_0019_0400);
+    wait_all_idle();
+
+    // Take the reference first, then one write hit in each slot of requester 1
+    reference = 0;
+    victim_offset = 0;
+    for (int step = 0; step <= 3; step++) begin
+      fresh = case_line(19, 2 + step, 9);
+      dram_r_hold = 1;
+      t = next_slot(4, 0, cycle + 12);
+      timed_read(4, fresh, t);
+      tag = last_tag(4);
+      wait_for_reads("victim_read_other_way_write", fresh, 1);
+      released = t + 1;
+      while (released < cycle + 32)
+        released += 16;
+      if (step > 0) begin
+        write_slot = released + victim_offset + offsets[step - 1];
+        if (slot_owner(0, write_slot) != 1)
+          fail($sformatf("victim_read_other_way_write: cycle %0d is not a slot of requester 1 on bank 0", write_slot));
+        timed_write(1, word_of(other, step), {48'h0000_0000_0019, 8'h01, 8'(step)}, 8'hFF, write_slot);
+      end
+      wait_cycles(int'(released - cycle));
+      dram_r_hold = 0;
+      check_timed_pops("victim_read_other_way_write");
+
+      // Compare the response with the reference
+      latency = int'(response_cycle(4, tag) - released);
+      if (step == 0) begin
+        reference = latency;
+        victim_offset = reference - RESPONSE_CYCLE - SLOT_DISTANCE;
+        progress($sformatf("victim_read_other_way_write: lone miss answered %0d cycles after its R beats were released",
+                           reference));
+      end else begin
+        if (offsets[step - 1] < 0)
+          placement = $sformatf("%0d cycles before", -offsets[step - 1]);
+        else
+          placement = $sformatf("%0d cycles after", offsets[step - 1]);
+        progress($sformatf("victim_read_other_way_write: write hit %s the victim-read slot, miss answered after %0d cycles",
+                           placement, latency));
+        if (latency != reference)
+          fail($sformatf("victim_read_other_way_write: requester 4's miss on %08h was answered %0d cycles after its R beats were released, not %0d, with requester 1's write hit in way 0 popped %s its victim-read slot",
+                         fresh, latency, reference, placement));
+      end
+      expect_writeback("victim_read_other_way_write", victim, 1, {48'h0000_0000_0019, 8'h04, 8'(step)});
+
+      // Make the new line dirty for the next miss
+      victim = fresh;
+      write(4, victim, {48'h0000_0000_0019, 8'h04, 8'(step + 1)});
+      wait_all_idle();
+    end
+
+    // Read the written words back and check that every write hit
+    for (int w = 0; w < 4; w++)
+      read(2, word_of(other, w));
+    wait_all_idle();
+    expect_reads("victim_read_other_way_write", other, 1);
+
+    // Restore the way mask
+    configure(16'h0108, 64'h02);
     wait_all_idle();
   endtask
 
