@@ -2111,11 +2111,16 @@ module ordesa_llc_tb;
   // victim read of requester 4's dirty line in way 4 of the same set, and
   // must not move that miss's response. The R beats are released one cycle
   // after a slot of requester 4, so that the last beat reaches the bank about
-  // four cycles clear of a slot boundary on either side.
+  // four cycles clear of a slot boundary on either side. The case runs on
+  // every bank because a fault in one bank instance is seen only there.
   task automatic case_victim_read_other_way_write();
+    bit [18:0] tag_base;
     bit [31:0] other;
     bit [31:0] victim;
     bit [31:0] fresh;
+    bit [7:0]  writer_byte;
+    bit [7:0]  owner_byte;
+    int        set;
     longint    t;
     longint    released;
     longint    victim_offset;
@@ -2131,67 +2136,77 @@ module ordesa_llc_tb;
     configure(16'h0108, 64'h01);
     wait_all_idle();
 
-    // Bring the other line into way 0 and leave a dirty line in way 4
-    other = case_line(19, 0, 9);
-    victim = case_line(19, 1, 9);
-    read(1, other);
-    write(4, victim, 64'h0000_0000_0019_0400);
-    wait_all_idle();
+    tag_base = 19'h01000 + 19'(16 * 19);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      // Use set 10 on banks 1 to 3, which no other case of this run touches
+      set = bank == 0 ? 9 : 10;
+      writer_byte = {4'(bank), 4'h1};
+      owner_byte = {4'(bank), 4'h4};
+      progress($sformatf("victim_read_other_way_write: bank %0d, set %0d", bank, set));
 
-    // Take the reference first, then one write hit in each slot of requester 1
-    reference = 0;
-    victim_offset = 0;
-    for (int step = 0; step <= 3; step++) begin
-      fresh = case_line(19, 2 + step, 9);
-      dram_r_hold = 1;
-      t = next_slot(4, 0, cycle + 12);
-      timed_read(4, fresh, t);
-      tag = last_tag(4);
-      wait_for_reads("victim_read_other_way_write", fresh, 1);
-      released = t + 1;
-      while (released < cycle + 32)
-        released += 16;
-      if (step > 0) begin
-        write_slot = released + victim_offset + offsets[step - 1];
-        if (slot_owner(0, write_slot) != 1)
-          fail($sformatf("victim_read_other_way_write: cycle %0d is not a slot of requester 1 on bank 0", write_slot));
-        timed_write(1, word_of(other, step), {48'h0000_0000_0019, 8'h01, 8'(step)}, 8'hFF, write_slot);
-      end
-      wait_cycles(int'(released - cycle));
-      dram_r_hold = 0;
-      check_timed_pops("victim_read_other_way_write");
-
-      // Compare the response with the reference
-      latency = int'(response_cycle(4, tag) - released);
-      if (step == 0) begin
-        reference = latency;
-        victim_offset = reference - RESPONSE_CYCLE - SLOT_DISTANCE;
-        progress($sformatf("victim_read_other_way_write: lone miss answered %0d cycles after its R beats were released",
-                           reference));
-      end else begin
-        if (offsets[step - 1] < 0)
-          placement = $sformatf("%0d cycles before", -offsets[step - 1]);
-        else
-          placement = $sformatf("%0d cycles after", offsets[step - 1]);
-        progress($sformatf("victim_read_other_way_write: write hit %s the victim-read slot, miss answered after %0d cycles",
-                           placement, latency));
-        if (latency != reference)
-          fail($sformatf("victim_read_other_way_write: requester 4's miss on %08h was answered %0d cycles after its R beats were released, not %0d, with requester 1's write hit in way 0 popped %s its victim-read slot",
-                         fresh, latency, reference, placement));
-      end
-      expect_writeback("victim_read_other_way_write", victim, 1, {48'h0000_0000_0019, 8'h04, 8'(step)});
-
-      // Make the new line dirty for the next miss
-      victim = fresh;
-      write(4, victim, {48'h0000_0000_0019, 8'h04, 8'(step + 1)});
+      // Bring the other line into way 0 and leave a dirty line in way 4
+      other = make_addr(tag_base, set, bank, 0);
+      victim = make_addr(tag_base + 19'd1, set, bank, 0);
+      read(1, other);
+      write(4, victim, {48'h0000_0000_0019, owner_byte, 8'h00});
       wait_all_idle();
-    end
 
-    // Read the written words back and check that every write hit
-    for (int w = 0; w < 4; w++)
-      read(2, word_of(other, w));
-    wait_all_idle();
-    expect_reads("victim_read_other_way_write", other, 1);
+      // Take the reference first, then one write hit in each slot of requester 1
+      reference = 0;
+      victim_offset = 0;
+      for (int step = 0; step <= 3; step++) begin
+        fresh = make_addr(tag_base + 19'(2 + step), set, bank, 0);
+        dram_r_hold = 1;
+        t = next_slot(4, bank, cycle + 12);
+        timed_read(4, fresh, t);
+        tag = last_tag(4);
+        wait_for_reads("victim_read_other_way_write", fresh, 1);
+        released = t + 1;
+        while (released < cycle + 32)
+          released += 16;
+        if (step > 0) begin
+          write_slot = released + victim_offset + offsets[step - 1];
+          if (slot_owner(bank, write_slot) != 1)
+            fail($sformatf("victim_read_other_way_write: cycle %0d is not a slot of requester 1 on bank %0d",
+                           write_slot, bank));
+          timed_write(1, word_of(other, step), {48'h0000_0000_0019, writer_byte, 8'(step)}, 8'hFF, write_slot);
+        end
+        wait_cycles(int'(released - cycle));
+        dram_r_hold = 0;
+        check_timed_pops("victim_read_other_way_write");
+
+        // Compare the response with the reference
+        latency = int'(response_cycle(4, tag) - released);
+        if (step == 0) begin
+          reference = latency;
+          victim_offset = reference - RESPONSE_CYCLE - SLOT_DISTANCE;
+          progress($sformatf("victim_read_other_way_write: lone miss on bank %0d answered %0d cycles after its R beats were released",
+                             bank, reference));
+        end else begin
+          if (offsets[step - 1] < 0)
+            placement = $sformatf("%0d cycles before", -offsets[step - 1]);
+          else
+            placement = $sformatf("%0d cycles after", offsets[step - 1]);
+          progress($sformatf("victim_read_other_way_write: write hit %s the victim-read slot, miss answered after %0d cycles",
+                             placement, latency));
+          if (latency != reference)
+            fail($sformatf("victim_read_other_way_write: requester 4's miss on %08h (bank %0d) was answered %0d cycles after its R beats were released, not %0d, with requester 1's write hit in way 0 popped %s its victim-read slot",
+                           fresh, bank, latency, reference, placement));
+        end
+        expect_writeback("victim_read_other_way_write", victim, 1, {48'h0000_0000_0019, owner_byte, 8'(step)});
+
+        // Make the new line dirty for the next miss
+        victim = fresh;
+        write(4, victim, {48'h0000_0000_0019, owner_byte, 8'(step + 1)});
+        wait_all_idle();
+      end
+
+      // Read the written words back and check that every write hit
+      for (int w = 0; w < 4; w++)
+        read(2, word_of(other, w));
+      wait_all_idle();
+      expect_reads("victim_read_other_way_write", other, 1);
+    end
 
     // Restore the way mask
     configure(16'h0108, 64'h02);
