@@ -1,36 +1,36 @@
 name,figure,value
 llc_bank,bench_accesses_per_kcycle,4000
 llc_bank,bench_hit_latency,8
-llc_bank,bench_miss_bound,10213
-llc_bank,bench_miss_latency,544
-llc_bank,cell_area_um2,5693.61
+llc_bank,bench_miss_bound,7770
+llc_bank,bench_miss_latency,448
+llc_bank,cell_area_um2,5771.33
 llc_bank,core_area_um2,20653.7
 llc_bank,die_area_um2,21291.8
 llc_bank,excepted_endpoints,0
 llc_bank,exceptions,2
-llc_bank,hold_slack_ns,0.010861
+llc_bank,hold_slack_ns,0.012958
 llc_bank,period_ns,1.149
-llc_bank,power_mw,51.0393
-llc_bank,setup_slack_ns,0.066769
-llc_bank,synth_cells,25477
-llc_bank,timed_endpoints,34712
-llc_bank,wire_length_um,356828
+llc_bank,power_mw,50.9871
+llc_bank,setup_slack_ns,0.067354
+llc_bank,synth_cells,25731
+llc_bank,timed_endpoints,34792
+llc_bank,wire_length_um,359447
 llc_bank_eco,bench_accesses_per_kcycle,4000
 llc_bank_eco,bench_hit_latency,8
-llc_bank_eco,bench_miss_bound,10213
-llc_bank_eco,bench_miss_latency,544
-llc_bank_eco,cell_area_um2,5693.61
+llc_bank_eco,bench_miss_bound,7770
+llc_bank_eco,bench_miss_latency,448
+llc_bank_eco,cell_area_um2,5771.33
 llc_bank_eco,core_area_um2,20653.7
 llc_bank_eco,die_area_um2,21291.8
 llc_bank_eco,excepted_endpoints,0
 llc_bank_eco,exceptions,2
-llc_bank_eco,hold_slack_ns,0.010861
+llc_bank_eco,hold_slack_ns,0.012958
 llc_bank_eco,period_ns,1.111
-llc_bank_eco,power_mw,52.002
-llc_bank_eco,setup_slack_ns,0.028769
-llc_bank_eco,synth_cells,25477
-llc_bank_eco,timed_endpoints,34712
-llc_bank_eco,wire_length_um,356828
+llc_bank_eco,power_mw,51.9479
+llc_bank_eco,setup_slack_ns,0.029354
+llc_bank_eco,synth_cells,25731
+llc_bank_eco,timed_endpoints,34792
+llc_bank_eco,wire_length_um,359447
 ordesa_llc,bench_accesses_per_kcycle,4000
 ordesa_llc,bench_hit_latency,8
 ordesa_llc,bench_miss_bound,10213
