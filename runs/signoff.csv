@@ -50,18 +50,18 @@ ordesa_llc,timed_endpoints,25732
 ordesa_llc,wire_length_um,804449
 ordesa_llc_eco,bench_accesses_per_kcycle,4000
 ordesa_llc_eco,bench_hit_latency,8
-ordesa_llc_eco,bench_miss_bound,10213
-ordesa_llc_eco,bench_miss_latency,544
-ordesa_llc_eco,cell_area_um2,5439.77
+ordesa_llc_eco,bench_miss_bound,7770
+ordesa_llc_eco,bench_miss_latency,448
+ordesa_llc_eco,cell_area_um2,5267.21
 ordesa_llc_eco,core_area_um2,199250
 ordesa_llc_eco,die_area_um2,201209
-ordesa_llc_eco,excepted_endpoints,584
+ordesa_llc_eco,excepted_endpoints,508
 ordesa_llc_eco,exceptions,10
-ordesa_llc_eco,hold_slack_ns,0.01391
+ordesa_llc_eco,hold_slack_ns,0.013922
 ordesa_llc_eco,max_delays_ns,12.361
 ordesa_llc_eco,period_ns,1.111
-ordesa_llc_eco,power_mw,290.585
-ordesa_llc_eco,setup_slack_ns,0.028545
-ordesa_llc_eco,synth_cells,17278
-ordesa_llc_eco,timed_endpoints,25732
-ordesa_llc_eco,wire_length_um,808648
+ordesa_llc_eco,power_mw,290.224
+ordesa_llc_eco,setup_slack_ns,0.032723
+ordesa_llc_eco,synth_cells,17224
+ordesa_llc_eco,timed_endpoints,25604
+ordesa_llc_eco,wire_length_um,799734
