@@ -225,13 +225,13 @@ differ in their constraints (period 1.111 ns) and in their sign-off.
      - 900 MHz (1.111 ns)
    * - cells changed by the ECO
      - none
-     - 0 of 36,406 in the bank, 0 of 53,437 at the top (make eco-count)
+     - 0 of 36,845 in the bank, 0 of 51,343 at the top (make eco-count)
    * - worst setup slack, bank
-     - +66.8 ps
-     - +28.8 ps
+     - +67.4 ps
+     - +29.4 ps
    * - worst hold slack, bank
-     - +10.9 ps
-     - +10.9 ps
+     - +13.0 ps
+     - +13.0 ps
 
 Delivered views
 ===============
