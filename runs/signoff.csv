@@ -33,21 +33,21 @@ llc_bank_eco,timed_endpoints,34792
 llc_bank_eco,wire_length_um,359447
 ordesa_llc,bench_accesses_per_kcycle,4000
 ordesa_llc,bench_hit_latency,8
-ordesa_llc,bench_miss_bound,10213
-ordesa_llc,bench_miss_latency,544
-ordesa_llc,cell_area_um2,5439.77
+ordesa_llc,bench_miss_bound,7770
+ordesa_llc,bench_miss_latency,448
+ordesa_llc,cell_area_um2,5267.21
 ordesa_llc,core_area_um2,199250
 ordesa_llc,die_area_um2,201209
-ordesa_llc,excepted_endpoints,584
+ordesa_llc,excepted_endpoints,508
 ordesa_llc,exceptions,10
-ordesa_llc,hold_slack_ns,0.014979
+ordesa_llc,hold_slack_ns,0.013922
 ordesa_llc,max_delays_ns,12.399
 ordesa_llc,period_ns,1.149
-ordesa_llc,power_mw,284.835
-ordesa_llc,setup_slack_ns,0.071686
-ordesa_llc,synth_cells,17278
-ordesa_llc,timed_endpoints,25732
-ordesa_llc,wire_length_um,804449
+ordesa_llc,power_mw,284.545
+ordesa_llc,setup_slack_ns,0.070723
+ordesa_llc,synth_cells,17224
+ordesa_llc,timed_endpoints,25604
+ordesa_llc,wire_length_um,799734
 ordesa_llc_eco,bench_accesses_per_kcycle,4000
 ordesa_llc_eco,bench_hit_latency,8
 ordesa_llc_eco,bench_miss_bound,7770
