@@ -287,9 +287,72 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
      - 0
      - 381.19 x 527.85
 
+   * - bank of the repaired RTL, first whole sign-off (rtl_repairs_rebuild.rst)
+     - make signoff 556131e
+     - llc_bank
+     - GDS and whole sign-off, FAIL (faults: a planted fault's patch no longer applied)
+     - +21.2
+     - 0
+     - +13.3
+     - 9
+     - 0
+     - 119.66 x 177.93
+   * - top of the repaired RTL, first whole sign-off (rtl_repairs_rebuild.rst)
+     - make signoff 556131e
+     - ordesa_llc
+     - GDS and whole sign-off, FAIL (electrical: two crossing loads at 331 and 328 ps; levels; record), drc open
+     - +61.2
+     - 0
+     - +12.0
+     - 23
+     - 0
+     - 381.19 x 527.85
+   * - bank of the repaired RTL (rtl_repairs_rebuild.rst)
+     - make signoff 610c1d1
+     - llc_bank
+     - GDS and whole sign-off, PASS; release run PASS
+     - +21.2
+     - 0
+     - +13.3
+     - 9
+     - 0
+     - 119.66 x 177.93
+   * - top with BUFx24 on its bank crossings (rtl_repairs_rebuild.rst)
+     - make signoff 610c1d1
+     - ordesa_llc
+     - GDS and whole sign-off, OPEN (drc tool rows); release run not yet ended at this commit
+     - +34.1
+     - 0
+     - +15.0
+     - 27
+     - 0
+     - 381.19 x 527.85
+   * - bank 900 MHz ECO of the repaired RTL (rtl_repairs_rebuild.rst)
+     - make signoff 610c1d1
+     - llc_bank
+     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, goals tool rows); release run FAIL on those tool rows only
+     - +20.1
+     - 0
+     - +13.3
+     - not rerouted
+     - 0
+     - 119.66 x 177.93
+   * - top 900 MHz ECO of the repaired RTL (rtl_repairs_rebuild.rst)
+     - make signoff 610c1d1
+     - ordesa_llc
+     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, drc, goals tool rows; levels); release run not yet ended at this commit
+     - +33.0
+     - 0
+     - +15.0
+     - not rerouted
+     - 0
+     - 381.19 x 527.85
+
 Other records
 -------------
 
+* rtl_repairs_rebuild.rst: the runs that followed the six RTL repairs,
+  from synthesis and the kept bank outline to the release runs.
 * flat_timing_timer.rst: flat timing of the layouts of 5af1b66 in OpenSTA
   and in the layout tool's timer, which ``make flat-timing`` runs since
   840c8b4, and what the script changed for it.

@@ -155,3 +155,56 @@ The top's mutants check was not run again. Its survivors 6, 28 and 104
 change no output by the arguments above, so no bench can catch them. The
 five survivors that change no output stay in the command's report, because
 its proof gives up on them after its time limit on the whole level.
+
+Repaired RTL
+------------
+
+The RTL repairs of commits 7d243c6 and d58c22e changed bank_control, so the
+command drew new mutants over the bank. In the whole runs of
+``make signoff`` on commit 610c1d1 and in CI on the same commit, the bank
+kept one survivor and the top five:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 44 40
+
+   * - Level
+     - Mutant
+     - Change
+     - Outcome
+   * - bank
+     - 95
+     - the refill term of every tag macro's enable stuck at 1, so all four
+       tag macros are read in every cycle
+     - changes no output, by the argument of bank 94 above: a tag word is
+       used only in the cycle after a lookup or a refill of its macro
+   * - top
+     - 6, 28, 104
+     - as above
+     - change no output
+   * - top
+     - 107
+     - in u_bank1, the victim-read hold looks up the merging way with
+       bit 2 of the victim's way inverted
+     - a victim read is held a slot when another requester's write hit in
+       that way of the set merges just ahead, so the miss is answered a
+       slot late. The bench case victim_read_other_way_write now runs on
+       every bank and fails on it (39 cycles from the release of the R
+       beats instead of 31)
+   * - top
+     - 109
+     - in u_bank1, the flag that a victim counted as dirty only through a
+       write hit two cycles ahead is inverted
+     - a clean victim stays dirty after a refused write, as in the fault
+       that refused_write_clean_victim was written for. That case ran on
+       bank 0 only, and now runs on every bank and fails on it in bank 1
+
+Both cases were seen to fail with the fault planted in a copy of the RTL,
+in every bank and in u_bank1 alone, and to pass on the committed RTL.
+
+In the release run of ordesa_llc_eco at commit 63bc281, with these cases,
+the top's mutants check caught 107 and 109, and 6, 28 and 104 stayed:
+28 of 30 over all modules and 19 of 20 in control logic, against 28 of 30
+and 17 of 20 in the ``make signoff`` run of 610c1d1. The bank's release run
+at 543f8d5 caught 30 of 30 and 19 of 20, with 95 the only survivor.
+
