@@ -340,7 +340,7 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
    * - top 900 MHz ECO of the repaired RTL (rtl_repairs_rebuild.rst)
      - make signoff 610c1d1
      - ordesa_llc
-     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, drc, goals tool rows; levels); release run not yet ended at this commit
+     - ECO round, no change; whole sign-off at 1.111 ns, OPEN (frozen, drc, goals tool rows; levels); release run FAIL on those rows only, record passed
      - +33.0
      - 0
      - +15.0

@@ -187,3 +187,24 @@ top's 900 MHz run at 63bc281 and its 870 MHz run at e36df25. These commits
 differ from 610c1d1 only in runs/, doc/, the bench and tests/cases. The
 bank's release runs started while the top's whole run was still going,
 which is what ran the machine out of memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Level
+     - Time (s)
+     - Release verdict
+   * - llc_bank
+     - 2,793
+     - SIGNOFF PASS, 30 passed, the lock and record included. Mutants 30 of
+       30 and 19 of 20, survivor 95 only; the four planted faults caught
+   * - llc_bank_eco
+     - 2,477
+     - SIGNOFF FAIL, 28 passed, failed only on its tool rows (frozen,
+       goals); record passed
+   * - ordesa_llc_eco
+     - 3,740
+     - SIGNOFF FAIL, 27 passed, failed only on its tool rows (frozen, drc,
+       goals) and on levels, which reads the bank's OPEN 900 MHz run;
+       record and power passed, mutants 28 of 30 and 19 of 20
