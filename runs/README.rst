@@ -320,7 +320,7 @@ sign-off runs, at 1.149 ns, are in runs/signoff.csv and the records.
    * - top with BUFx24 on its bank crossings (rtl_repairs_rebuild.rst)
      - make signoff 610c1d1
      - ordesa_llc
-     - GDS and whole sign-off, OPEN (drc tool rows); release run not yet ended at this commit
+     - GDS and whole sign-off, OPEN (drc tool rows); release run FAIL on those tool rows only, record passed
      - +34.1
      - 0
      - +15.0

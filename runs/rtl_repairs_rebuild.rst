@@ -203,8 +203,19 @@ which is what ran the machine out of memory.
      - 2,477
      - SIGNOFF FAIL, 28 passed, failed only on its tool rows (frozen,
        goals); record passed
+   * - ordesa_llc
+     - 3470
+     - SIGNOFF FAIL, 29 passed, failed only on its drc tool rows (5,346
+       M4.W.3 and 50 M4.S.2 markers, every one inside a bank's memory
+       macro); levels, record, electrical and power passed
    * - ordesa_llc_eco
      - 3,740
      - SIGNOFF FAIL, 27 passed, failed only on its tool rows (frozen, drc,
        goals) and on levels, which reads the bank's OPEN 900 MHz run;
        record and power passed, mutants 28 of 30 and 19 of 20
+
+Every tool row was run again in these runs and failed as before on
+signoff 1.6d. Excerpts are in runs/release_llc_bank_1_1.txt,
+runs/release_llc_bank_eco_1_1.txt, runs/release_ordesa_llc_1_1.txt and
+runs/release_ordesa_llc_eco_1_1.txt. CI passed on commit 9f13f6d, 10 of 10
+steps in 636 s, beside the top's release run.
