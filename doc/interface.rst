@@ -525,9 +525,9 @@ registers can't be read back.
 A packet pops in a slot of requester 0 on the bank that its own address
 names (req_addr[7:6]), and waits like an access when requester 0 has an
 outstanding access on that bank. An accepted register write takes effect in
-cycle 2 of the packet's slot. It is therefore in force for everything that
-starts after its response, and for work from its slot to its response the
-order is free.
+cycle 2 of the packet's slot. Unless the list below says otherwise, it is
+therefore in force for everything that starts after its response, and for
+work from its slot to its response the order is free.
 
 * SLOT_SHADOW changes only the shadow table.
 * An accepted SLOT_COMMIT makes the shadow the active table from the first
@@ -540,8 +540,9 @@ order is free.
 * BUDGET[r] is loaded into the budget counter of *r* at the next reload.
   BUDGET_PERIOD lets the running period end and sets the length of the
   periods that follow.
-* ECC_INJECT applies to refills in slots, and to write hits looked up in
-  slots, that start after the response.
+* ECC_INJECT applies to refills in slots that start after the response, and
+  to write hits looked up in slots that start two cycles before the packet's
+  slot or later.
 
 A table change moves owed work (write-backs, victim reads, refill writes) to
 the slots that the requester owns in the new table. Every valid table gives
@@ -799,12 +800,14 @@ under the check byte of the true data. While the tag parity bit is set, every
 refilled tag is stored with its parity bit inverted. Software sets the mode,
 writes, and clears it.
 
-A write hit's word takes the mode in force at its lookup. The error is
-planted when the word is merged into the pending-write entries, a lookup
-that reads the word through an entry sees it as it will be stored, and the
-write-back stores it so even when the mode has changed in between. A write
-hit looked up before a packet's slot and written back after its response
-therefore keeps the old mode. A refill takes the mode of its refill slot.
+A write hit's word takes the mode that its bank holds in cycle 5 of its
+lookup slot, when the error is planted as the word is merged into the
+pending-write entries. A bank holds a new mode from cycle 3 of the packet's
+slot. A lookup that reads the word through an entry sees it as it will be
+stored, and the write-back stores it so even when the mode has changed in
+between. A write hit looked up three or more cycles before a packet's slot
+keeps the old mode, even when it is written back after the response. A
+refill takes the mode of its refill slot.
 
 .. list-table::
    :header-rows: 1
