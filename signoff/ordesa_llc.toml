@@ -101,7 +101,7 @@ reason = "each reset pin enters its own domain through a two-flop synchronizer"
 scheme = "other"
 from = ["core_rst_n"]
 to = ["g_port[*].u_port.accept_read_q", "g_port[*].u_port.data_beat_pending", "g_port[*].u_port.queue_write_q", "g_port[*].u_port.ready_q", "g_port[*].u_port.u_queue.u_macro", "g_port[*].u_port.u_wdata_gate.u_icg"]
-reason = "the pin holds req_ready low at once (interface specification, section Requests and responses), so it gates the accept of each port. A capture that its fall upsets is cleared by the synchronized reset two cycles later, and at its rise ready_q is still low, so nothing is accepted"
+reason = "the pin holds req_ready low at once (interface specification, section Requests and responses), so it gates the accept of each port. A capture that its fall upsets is cleared by the registered core reset within three cycles, and at its rise ready_q is still low, so nothing is accepted"
 
 # Scan chains
 [[inserted]]
